@@ -7,7 +7,8 @@ Every finding came with a failing case worked through the plan, and was checked 
 plan and the kit data. The plan was then fixed as listed below. A serious finding breaks the
 function or sign-off, and a minor one is a budget or a claim that does not hold. Rows A to C are
 three further cases found by reading the fixed plan, and row D is a change of the plan made
-while the RTL was written.
+while the RTL was written. Rows E and F are the RTL changes that the first sign-off runs on a
+routed layout called for, made before RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -152,3 +153,26 @@ while the RTL was written.
        read address is the corrected field itself. The banks use 960 of 1024 words, and the
        pipelines, ``S``, ``E`` and the access windows are unchanged.
      - bench run test=workload
+   * - E
+     - The sign-off run on the third routed database missed setup by 3.3 ns on the corrected CM
+       word. The page select stood between the edge-1 registers (one per page, in the SRAM
+       wrappers) and the decoder, driven by one page-tag register over 64 bits, so its fan-out
+       buffers came in front of a decoder and a wire to the banks that take most of the cycle.
+     - serious
+     - The wrappers no longer register the read data. The page select sits at the two pages'
+       outputs and one edge-1 register per CM drives the decoder directly, cycle for cycle as
+       before. The SPI response of the standby page is registered the same way, in one register
+       per CM pair, since the ICM and ECM pairs stand on opposite sides of the die.
+     - bench runs test=workload, test=secded, test=spi and test=core_reset_swap
+   * - F
+     - A bus pad is both the scan input of a chain and the functional input of an ``lclk``
+       input register. In functional mode the pads, timed against ``lclk``, reached the scan
+       inputs of the ``cclk`` chains' first flops; in shift mode the tester's pads, timed
+       against their chains' clocks, reached the ``lclk`` input registers through their
+       deselected functional inputs. Both met the one-period crossing bound only by luck or
+       not at all (-5.6 ns in shift).
+     - minor
+     - The input registers take ``ing_data`` AND NOT ``scan_en`` (RTL), and each chain's first
+       flop takes ``ing_data[k]`` AND ``scan_en`` (scan stitching), so that case analysis on
+       ``scan_en`` removes the paths that the mode does not use.
+     - bench (every run, with ``scan_en`` low), scan shift on the routed netlist

@@ -202,7 +202,8 @@ the byte is ``k = c' mod 3``. Edges of CCLK are counted from the ICM address sam
 Edge  Step                                                                    Place
 ====  ======================================================================  ======================
 0     ICM (active page) samples slot address ``i`` at byte 0                  mid-west channel
-1     raw 64-bit ICM word registered at the ICM pins                          mid-west channel
+1     raw 64-bit ICM word of the active page, selected at the two pages'      mid-west channel
+      outputs and registered beside their pins
 2     corrected fields registered at each ingress bank (``trib[b]``) and at   bank channels,
       the crossbar (``src[q]``, ``en[q]``)                                    centre strip
 3     ingress bank ``b`` samples read address                                 bank channels
@@ -228,7 +229,11 @@ their 1024 words.
 The ICM is read once per slot (at byte 0), and the macro holds its output for bytes 1 and 2.
 Neither CM is read while its half of the map is disabled, to save power. Edge 2 carries the
 corrected word up to 1.4 mm and edges 5 and 6 carry bytes up to 3 mm, each with a whole cycle.
-Every SRAM output is registered within about 50 um of its pins.
+Every SRAM output is registered within about 50 um of its pins. The two pages of a CM face
+each other across one pin channel, so the edge-1 register takes the active page's output through
+a 2-to-1 select at the pins, and drives the decoder with no page select in front of it. A SPI
+read of the standby page is registered the same way, in a response register of its own for each
+CM pair, one cycle after the macro sample.
 
 The 1024x32 read takes 7.5 ns at the slow corner, which leaves about 1 ns of the 9.645 ns
 period after 5% OCV and the 3% uncertainty (0.29 ns). The SRAM inputs need about 0.85 ns
@@ -246,7 +251,7 @@ tributary ``T' = j' - base_k``.
 Edge  Step
 ====  ==========================================================================================
 0     ECM (active page) samples address ``T'`` (overhead columns have no ECM read)
-1     raw word registered
+1     raw word of the active page selected and registered beside the ECM pins
 2     corrected fields registered at each egress bank (``slot[q]``, ``en[q]``)
 3     egress bank ``q`` samples read address ``half*512 + slot[q]``
 4     read data registered
@@ -752,6 +757,13 @@ Chains    Clock         Input                     Output
 no logic is held in reset while ``rst_n`` is high, but the open clock gates rewrite every FIFO entry
 in every cycle, so bytes that pass a FIFO in this mode are lost. ``test_mode`` and ``scan_en`` are
 held by case analysis in each mode.
+
+A bus pad is the scan input of one chain and the functional input of an ``lclk`` input register,
+so the two are kept apart by ``scan_en``. Each chain's first flop takes ``ing_data[k]`` AND
+``scan_en``, so that in functional mode no bus pad, timed against ``lclk``, reaches a scan input
+of another clock. The ingress input registers take ``ing_data`` AND NOT ``scan_en``, so that while
+scan shifts no pad, timed against its chain's clock, reaches an ``lclk`` register through a
+deselected functional input. In capture mode the input registers see the pads unchanged.
 
 Test plan
 =========

@@ -160,7 +160,7 @@ module colesberg_chip #(
   (* keep *) sg13g2_IOPadIOVss u_pad_iovss_s ();
   (* keep *) sg13g2_IOPadVdd u_pad_vdd_s ();
   (* keep *) sg13g2_IOPadVss u_pad_vss_s ();
-  // scan_en has no load until the scan chains are stitched, so its pad is kept.
+  // Before the scan chains are stitched, scan_en loads only the ingress input gates; its pad is kept.
   (* keep *) sg13g2_IOPadIn u_pad_scan_en (.pad(scan_en), .p2c(scan_en_core));
   sg13g2_IOPadOut16mA u_pad_irq_n (.pad(irq_n), .c2p(irq_n_core));
 

@@ -179,20 +179,26 @@ module colesberg_cm_read (
 
   assign cm_rsp_valid = response_valid[2];
 
-  always_comb begin
-    case (response_sram[2])
-      2'b00:   cm_rsp_rdata = icm_sram_rdata[0];
-      2'b01:   cm_rsp_rdata = icm_sram_rdata[1];
-      2'b10:   cm_rsp_rdata = ecm_sram_rdata[0];
-      default: cm_rsp_rdata = ecm_sram_rdata[1];
-    endcase
+  // The macro output of the read is selected and registered at the edge after the macro sample,
+  // beside the pins of its CM pair (one register for the ICM pages, one for the ECM pages, since
+  // the pairs stand on opposite sides of the die), so the response is valid with response_valid[2].
+  logic [63:0] icm_response;
+  logic [63:0] ecm_response;
+  logic        response_ecm;
+
+  always_ff @(posedge cclk) begin
+    icm_response <= response_sram[1][0] ? icm_sram_rdata[1] : icm_sram_rdata[0];
+    ecm_response <= response_sram[1][0] ? ecm_sram_rdata[1] : ecm_sram_rdata[0];
   end
 
+  assign response_ecm = response_sram[2][1];
+  assign cm_rsp_rdata = response_ecm ? ecm_response : icm_response;
+
   // ICM TAG PIPELINE
-  // Edge -1 with the SRAM inputs, edge 0 with the macro sample, edge 1 with the wrapper register.
+  // Edge -1 with the SRAM inputs, edge 0 with the macro sample, edge 1 with the word register.
   logic [2:0]      icm_tag_valid;
   logic [2:0]      icm_tag_active;
-  logic [2:0]      icm_tag_page;
+  logic [1:0]      icm_tag_page;
   logic [2:0]      icm_tag_half;
   logic [2:0][1:0] icm_tag_byte;
   logic [2:0][8:0] icm_tag_slot;
@@ -208,7 +214,7 @@ module colesberg_cm_read (
   end
 
   always_ff @(posedge cclk) begin
-    icm_tag_page <= {icm_tag_page[1:0], icm_page};
+    icm_tag_page <= {icm_tag_page[0], icm_page};
     icm_tag_half <= {icm_tag_half[1:0], sw_half};
     icm_tag_byte <= {icm_tag_byte[1:0], sw_byte};
     icm_tag_slot <= {icm_tag_slot[1:0], sw_slot};
@@ -224,7 +230,7 @@ module colesberg_cm_read (
   logic [2:0]      ecm_tag_valid;
   logic [2:0]      ecm_tag_payload;
   logic [2:0]      ecm_tag_active;
-  logic [2:0]      ecm_tag_page;
+  logic [1:0]      ecm_tag_page;
   logic [2:0]      ecm_tag_half;
   logic [2:0][1:0] ecm_tag_byte;
   logic [2:0]      ecm_tag_row_start;
@@ -247,7 +253,7 @@ module colesberg_cm_read (
   end
 
   always_ff @(posedge cclk) begin
-    ecm_tag_page <= {ecm_tag_page[1:0], ecm_page};
+    ecm_tag_page <= {ecm_tag_page[0], ecm_page};
     ecm_tag_half <= {ecm_tag_half[1:0], er_half};
     ecm_tag_byte <= {ecm_tag_byte[1:0], er_byte};
   end
@@ -260,14 +266,22 @@ module colesberg_cm_read (
   assign ecm_row_start = ecm_tag_row_start[2];
   assign ecm_marker    = ecm_tag_marker[2];
 
-  // DECODE
+  // WORD REGISTERS (EDGE 1)
+  // The active page is selected at the macro outputs by the page of the read (tag edge 0) and
+  // registered beside the pins, so the edge-1 register drives the decoder with no page select
+  // in front of it. Between reads the macro holds its output, so the register holds the word for
+  // bytes 1 and 2 of an ICM slot.
   logic [63:0] icm_raw;
   logic [63:0] ecm_raw;
   logic        icm_corrected;
   logic        ecm_corrected;
 
-  assign icm_raw = icm_tag_page[2] ? icm_sram_rdata[1] : icm_sram_rdata[0];
-  assign ecm_raw = ecm_tag_page[2] ? ecm_sram_rdata[1] : ecm_sram_rdata[0];
+  always_ff @(posedge cclk) begin
+    icm_raw <= icm_tag_page[1] ? icm_sram_rdata[1] : icm_sram_rdata[0];
+    ecm_raw <= ecm_tag_page[1] ? ecm_sram_rdata[1] : ecm_sram_rdata[0];
+  end
+
+  // DECODE
 
   colesberg_secded_decode #(
     .DATA_BITS (48)

@@ -20,10 +20,8 @@ module colesberg_core #(
   output logic        irq_n
 );
 
-  // Scan enable reaches the flops only after scan insertion.
-  logic scan_en_unused;
-
-  assign scan_en_unused = scan_en;
+  // Scan enable reaches the scan flops only after scan insertion. In the RTL it holds the ingress
+  // input registers' functional inputs at 0 while scan shifts (colesberg_ingress_capture).
 
   // RESETS
   logic cclk_rst_n;
@@ -125,6 +123,7 @@ module colesberg_core #(
     .lclk            (lclk),
     .cclk            (cclk),
     .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .lclk_rst_n      (lclk_rst_n),
     .line_rst_n      (line_rst_n),
     .fifo_lclk_rst_n (fifo_lclk_rst_n),

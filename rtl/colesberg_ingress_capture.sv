@@ -5,6 +5,7 @@ module colesberg_ingress_capture #(
   input  logic            lclk,
   input  logic            cclk,
   input  logic            test_mode,
+  input  logic            scan_en,         // from the pad; 0 in functional mode
   input  logic            lclk_rst_n,      // rst_n only
   input  logic            line_rst_n,
   input  logic            fifo_lclk_rst_n,
@@ -32,8 +33,12 @@ module colesberg_ingress_capture #(
   logic [31:0] data_q;
   logic        fp_q;
 
+  // While scan shifts, ing_data[k] is chain k's scan input on the chain's own clock, which for
+  // most chains is not lclk. The functional inputs of these registers are held at 0 then, so that
+  // no tester-driven bus pad reaches a register of another clock through a deselected input.
+  // In functional and capture mode (scan_en low) the pads pass unchanged.
   always_ff @(posedge lclk) begin
-    data_q <= ing_data;
+    data_q <= ing_data & {32{!scan_en}};
   end
 
   always_ff @(posedge lclk or negedge line_rst_n) begin

@@ -1,14 +1,14 @@
-// Connection-memory page: kit single-port 512x64 SRAM with a registered read port.
+// Connection-memory page: kit single-port 512x64 SRAM. The read data is the macro's output, one
+// cycle after the address is sampled; colesberg_cm_read selects the page and registers it beside the
+// pins.
 module colesberg_sram_1p512x64 (
   input  logic        clk,
   input  logic        en,
   input  logic        wr,        // 1 writes, 0 reads
   input  logic [8:0]  addr,
   input  logic [63:0] wr_data,
-  output logic [63:0] rd_data    // registered, two cycles after addr is sampled
+  output logic [63:0] rd_data    // macro output, one cycle after addr is sampled, held until the next read
 );
-
-  logic [63:0] macro_dout;
 
   RM_IHPSG13_1P_512x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -18,7 +18,7 @@ module colesberg_sram_1p512x64 (
     .A_ADDR      (addr),
     .A_DIN       (wr_data),
     .A_DLY       (1'b1),
-    .A_DOUT      (macro_dout),
+    .A_DOUT      (rd_data),
     .A_BM        ({64{1'b1}}),
     .A_BIST_CLK  (1'b0),
     .A_BIST_EN   (1'b0),
@@ -29,10 +29,5 @@ module colesberg_sram_1p512x64 (
     .A_BIST_DIN  (64'd0),
     .A_BIST_BM   (64'd0)
   );
-
-  // OUTPUT REGISTER BESIDE THE PINS
-  always_ff @(posedge clk) begin
-    rd_data <= macro_dout;
-  end
 
 endmodule
