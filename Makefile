@@ -10,7 +10,8 @@ help:
 	@echo "make ci            what CI runs: bench, coverage and mutants by signoff, own checks, flow to placement, early sign-off"
 	@echo "make sim           every bench run with Verilator, with a summary"
 	@echo "make place         synthesis, floorplan, power grid and placement (build/flow)"
-	@echo "make signoff       the whole flow to GDS and a full signoff run"
+	@echo "make signoff       the whole flow to GDS, a full signoff run and the own checks on the layout"
+	@echo "                   (SIGNOFF_RECORD=--record renews runs/signoff.csv)"
 
 # REFERENCE MODEL AND CASES
 cases:
@@ -60,11 +61,7 @@ ci test: bench unit model-check sram-models reset-4state place check-floorplan e
 
 signoff:
 	$(MAKE) -f flow/flow.mk finish final-gds NUM_CORES=$(JOBS)
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS)
-	scripts/scan_shift.sh build/flow/results/ihp-sg13g2/colesberg/base/6_final.v
-	LCLK_TREE_ODB=build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb \
-	  openroad -no_init -no_splash -exit scripts/lclk_tree.tcl
-	scripts/check_targets.py build/signoff/colesberg/report.json build/signoff/colesberg/bench/run.test=workload.log
+	JOBS=$(JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
 
 clean:
 	rm -rf build/*

@@ -47,15 +47,14 @@ export REMOVE_ABC_BUFFERS = 1
 # pad ring, on the 0.48 um track grid in x and the 3.78 um row grid in y,
 # and is 825 rows (3,118.5 um) tall.
 #
-# The core width is set from the area at 52% utilization over the 3,118.5 um
-# height. The twelve macros take 2.260 mm2 (4 x 0.1507, 4 x 0.2642 and
-# 4 x 0.1501 mm2). The first synthesis gave 16,009 cells (5,035 flops), which
-# placed as 0.496 mm2 with scan flops, ties and repair buffers. The clock
-# trees, about 2,000 hold buffers and later repair add some 20%, about
-# 0.60 mm2 in all, so the core needs (2.260 + 0.60) / (0.52 x 3.1185 mm),
-# or 1.76 mm. It is 1,800 um wide until the RTL is frozen.
-export DIE_AREA = 0 0 2580 3900
-export CORE_AREA = 389.76 389.34 2189.76 3507.84
+# The core width is set from the routed area at 52% utilization over the
+# 3,118.5 um height, and is frozen with the RTL. The third routed run had
+# 0.6668 mm2 of placed standard cells (no fill or decap) and 2.2597 mm2 of
+# macros, 2.9265 mm2 in all, so the core needs 2.9265 / (0.52 x 3.1185 mm)
+# = 1,804.7 um, which is 1,804.8 um on the 0.48 um track grid. The die keeps
+# the same 389.76 um west and 390.24 um east margins for the pad ring.
+export DIE_AREA = 0 0 2584.8 3900
+export CORE_AREA = 389.76 389.34 2194.56 3507.84
 export FOOTPRINT_TCL = $(COLESBERG_TCL)/pads.tcl
 export MAKE_TRACKS = $(COLESBERG_TCL)/tracks.tcl
 export FASTROUTE_TCL = $(COLESBERG_TCL)/layers.tcl

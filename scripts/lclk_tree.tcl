@@ -1,7 +1,9 @@
 # INPUTS
 # LCLK_TREE_ODB, LCLK_TREE_SDC, LCLK_TREE_SHIFT_SDC and LCLK_TREE_SPEF may
 # name other inputs; paths count from the project root. A SPEF path may hold
-# the word CORNER, which is replaced by slow or fast.
+# the word CORNER, which is replaced by the corner's full name
+# (slow_1p08V_125C or fast_1p32V_m40C), as the sign-off run names its
+# extracted parasitics.
 proc input {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -23,6 +25,7 @@ set corner_libs [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $platform/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib]]
 set corner_sram [dict create slow slow_1p08V_125C fast fast_1p32V_m55C]
+set corner_names [dict create slow slow_1p08V_125C fast fast_1p32V_m40C]
 
 # Clock slew limits stand in the SDC text; a commented line does not count.
 proc clock_slew_lines {sdc} {
@@ -45,7 +48,7 @@ if {![info exists ::env(LCLK_TREE_SESSION)]} {
   set inputs [list $odb $platform/setRC.tcl {*}[dict values $mode_sdc] {*}[concat {*}[dict values $corner_libs]]]
   foreach corner {slow fast} {
     if {$spef ne ""} {
-      lappend inputs [string map [list CORNER $corner] $spef]
+      lappend inputs [string map [list CORNER [dict get $corner_names $corner]] $spef]
     }
   }
   foreach file $inputs {
@@ -126,7 +129,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 if {$spef ne ""} {
-  read_spef [string map [list CORNER $corner] $spef]
+  read_spef [string map [list CORNER [dict get $corner_names $corner]] $spef]
 } else {
   source $platform/setRC.tcl
   estimate_parasitics -placement

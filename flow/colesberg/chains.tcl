@@ -157,6 +157,27 @@ proc q_net {inst} {
   return $net
 }
 
+# SCAN INPUT GATES
+# Chain k's first flop takes ing_data[k] AND scan_en, so that the bus pad,
+# timed against lclk in functional mode, reaches no scan input there: with
+# scan_en held low the gate's output is constant and the path is gone. The
+# gate starts beside the chain's first flop; legalization places it.
+# Hooks are sourced inside a procedure, so shared names are global.
+set ::colesberg_scan_enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+proc scan_in_gate {chain data_net first_flop} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_and2_1]
+  set gate [odb::dbInst_create $block $master "scan_in_gate_$chain"]
+  set net [odb::dbNet_create $block "scan_in_$chain"]
+  [$gate findITerm A] connect $data_net
+  [$gate findITerm B] connect $::colesberg_scan_enable
+  [$gate findITerm X] connect $net
+  lassign [$first_flop getLocation] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  return $net
+}
+
 set report [open $::env(REPORTS_DIR)/3_scan_chains.txt w]
 puts $report "chain clock length first last"
 set dbu [$block getDbUnitsPerMicron]
@@ -166,7 +187,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
   lassign [$pad getLocation] pad_x pad_y
   set ordered [order_band [dict get $chains $chain] $pad_x $pad_y]
 
-  set net $scan_in
+  set net [scan_in_gate $chain $scan_in [lindex [lindex $ordered 0] 2]]
   set flops {}
   foreach unit $ordered {
     foreach inst [lrange $unit 2 end] {

@@ -1,13 +1,25 @@
 # SLEW AND CAPACITANCE
 # Routed wires are longer than the placement estimate, and some long nets
 # now break the slew and capacitance limits (the SRAM inputs' 0.6 ns too).
-# Only the electrical repair runs here: timing repair at this stage costs
-# about 10 s a buffer.
 estimate_parasitics -global_routing
 repair_design -verbose
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# TIMING ON ROUTED WIRES
+# The macros block both vertical layers below Metal5, so a net whose ends
+# lie on either side of an SRAM runs around it: the third routed run had
+# 0.2 pF nets behind single gates on the CM word, 3 ns slower than placed.
+# Setup is repaired here on the global routes, and hold again with the
+# margin of the tree stage, since the routes move the scan hops too.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.1 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
 # ANTENNAS
 # Diodes go in while the wires are still global, with a 30% margin on the
