@@ -121,6 +121,32 @@ place_tiles(bands, bar, pya.Box(0, 0, um(4.0), um(1.0)), pya.Vector(um(4.6), 0),
 metal1_fill = own_shapes(8, 22).area() * dbu * dbu / 1e6
 log(f"Metal1 bars placed, {metal1_fill:.3f} mm2 of Metal1 fill in all")
 
+# METAL2 TO METAL4 BETWEEN ROUTES
+# The kit's squares (3.5 and 1.0 um on Metal2, 4.0 and 1.0 um on Metal3 and
+# Metal4) stand on fixed lattices, so gaps in the routing wider than a
+# square but off its lattice stay empty, and 800 um windows over the CM pairs
+# and the logic beside them fell short of the 25% minimum (MxFil.h) in the
+# third routed run. Squares of 1.0 um on a 1.6 um lattice go into what is
+# left, 0.42 um from the layer's own shapes (MxFil.c), 0.6 um from other fill
+# and 1.0 um from TRANS (MxFil.d), as the kit's filler keeps them.
+square = pya.Box(0, 0, um(1.0), um(1.0))
+for name, number in (("Metal2", 10), ("Metal3", 30), ("Metal4", 50)):
+    drawn = pya.Region(top.begin_shapes_rec(layer(number, 0)), deep)
+    pins = pya.Region(top.begin_shapes_rec(layer(number, 2)), deep)
+    filler = own_shapes(number, 22)
+    held = (pya.Region(top.begin_shapes_rec(layer(number, 23)), deep)
+            + pya.Region(top.begin_shapes_rec(layer(number, 24)), deep)
+            + pya.Region(top.begin_shapes_rec(layer(160, 0)), deep))
+    before = filler.area() * dbu * dbu / 1e6
+    gaps = (frame - (drawn + pins).sized(um(0.42)) - filler.sized(um(0.6))
+            - trans.sized(um(1.0)) - held)
+    gaps.flatten()
+    cell = layout.create_cell(f"fill_{name}")
+    cell.shapes(layer(number, 22)).insert(square)
+    place_tiles(gaps, cell, square, pya.Vector(um(1.6), 0), pya.Vector(0, um(1.6)))
+    after = own_shapes(number, 22).area() * dbu * dbu / 1e6
+    log(f"{name} squares placed, fill {before:.3f} to {after:.3f} mm2")
+
 # OUTPUT
 extra_tops = [c.name for c in layout.top_cells() if c.cell_index() != top.cell_index()]
 if extra_tops:
