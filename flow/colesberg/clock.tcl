@@ -133,6 +133,80 @@ if {[fanout $leaf_net] < 8} {
 }
 utl::info FLW 142 "egr_clk taken from [$leaf_net getName], the clock of [$register getName]."
 
+# SINKS ACROSS A MACRO
+# No vertical layer below Metal5 crosses a macro, so a tree net whose buffer
+# and sink both lie within a macro's width, on either side of it, is routed
+# around the macro. In the third routed run such nets took clock-pin slew to
+# 306 ps and one FIFO entry's clock 0.9 ns late. Those sinks get a copy of
+# their buffer on the same parent net, on their own side of the macro, as
+# long as the parent stays within the fanout limit.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getName]]
+  }
+}
+
+proc macro_between {x0 y0 x1 y1} {
+  foreach box $::colesberg_macro_boxes {
+    lassign $box left bottom right top name
+    if {min($x0, $x1) > $left && max($x0, $x1) < $right && min($y0, $y1) < $bottom && max($y0, $y1) > $top} {
+      return $name
+    }
+  }
+  return ""
+}
+set ::colesberg_macro_boxes $macro_boxes
+
+set across 0
+set skipped 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set sides {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $driver} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set macro [macro_between $driver_x $driver_y $x $y]
+    if {$macro ne ""} {
+      dict lappend sides $macro $iterm
+    }
+  }
+  set parent [[$driver findITerm A] getNet]
+  dict for {macro iterms} $sides {
+    if {[fanout $parent] >= 8} {
+      incr skipped [llength $iterms]
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+      lassign [pin_location $iterm] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    lassign [free_spot [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]] x y
+    set name "[$driver getName]_across_$across"
+    foreach iterm $iterms {
+      $iterm disconnect
+    }
+    leaf_copy $driver $name $x $y [lindex $iterms 0]
+    set copy_net [$block findNet ${name}_out]
+    foreach iterm [lrange $iterms 1 end] {
+      $iterm connect $copy_net
+    }
+    utl::info FLW 146 "[llength $iterms] sinks of [$net getName] across $macro moved to $name."
+    incr across
+  }
+}
+utl::info FLW 147 "$across buffer copies for sinks across a macro, $skipped sinks left where the parent is full."
+
 # PORT BUDGETS AFTER THE TREE
 # With the tree built the constraints are read again, so that the clocks
 # are propagated before timing repair.

@@ -13,10 +13,11 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # lie on either side of an SRAM runs around it: the third routed run had
 # 0.2 pF nets behind single gates on the CM word, 3 ns slower than placed.
 # Setup is repaired here on the global routes, and hold again with the
-# margin of the tree stage, since the routes move the scan hops too.
+# margin of the tree stage, since the routes move the scan hops too. Each
+# buffer costs about 5 s here, so the hold margin is not raised.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 0.1 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt

@@ -127,6 +127,37 @@ proc mean {items index} {
 }
 set west_x [mean [dict get $sides west] 1]
 set east_x [mean [dict get $sides east] 1]
+
+# A spine within a macro column would reach its taps only around the macros,
+# since no vertical layer below Metal5 crosses them (the third routed run
+# took 0.3 ns more to the north-west tap so). Each spine moves towards the
+# middle until it stands clear of every macro and its halo.
+proc clear_of_macros {x direction} {
+  set block [ord::get_db_block]
+  set margin [expr {$::colesberg::macro_halo + 10.0}]
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set moved 0
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set left [expr {[::colesberg::microns [$box xMin]] - $margin}]
+      set right [expr {[::colesberg::microns [$box xMax]] + $margin}]
+      if {$x > $left && $x < $right} {
+        set x [expr {$direction eq "east" ? $right : $left}]
+        set moved 1
+      }
+    }
+    if {!$moved} {
+      break
+    }
+  }
+  return $x
+}
+set west_x [clear_of_macros $west_x east]
+set east_x [clear_of_macros $east_x west]
+utl::info FLW 132 [format "lclk spines at x = %.1f and %.1f um." $west_x $east_x]
 set split_x [expr {($west_x + $east_x) / 2.0}]
 set trunk_y [expr {$core_middle - 1.0}]
 
