@@ -75,7 +75,9 @@ export PRE_RESIZE_TCL = $(COLESBERG_TCL)/test_nets.tcl
 export POST_DETAIL_PLACE_TCL = $(COLESBERG_TCL)/connect.tcl
 
 # CTS
-export HOLD_SLACK_MARGIN = 0.05
+# Routing moves hold by up to 0.2 ns against the tree stage's estimate (the
+# scan hops of the third routed run), so the tree stage repairs with margin.
+export HOLD_SLACK_MARGIN = 0.1
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -12,12 +12,14 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The macros block both vertical layers below Metal5, so a net whose ends
 # lie on either side of an SRAM runs around it: the third routed run had
 # 0.2 pF nets behind single gates on the CM word, 3 ns slower than placed.
-# Setup is repaired here on the global routes, and hold again with the
-# margin of the tree stage, since the routes move the scan hops too. Each
-# buffer costs about 5 s here, so the hold margin is not raised.
+# Setup is repaired here on the global routes, and hold again where the
+# routes have moved a path below zero. Each buffer costs 5 to 10 s here, and
+# a run with a 0.1 ns margin went on for over 40 minutes on endpoints it
+# could not mend, so the tree stage keeps the margin and this repair is
+# bounded.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin 0.0 -max_iterations 200 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
