@@ -23,9 +23,6 @@ if {![info exists ::colesberg_scan_enable_free]} {
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
-# The kit's tri-state pads are characterised to 10 pF at the pad, their own 0.35 pF included,
-# so the SPI output's board load is specified at 9.5 pF.
-set_load 9.5 [get_ports spi_miso]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

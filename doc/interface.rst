@@ -244,17 +244,12 @@ Figure                                             Value
                                                    ``spi_sclk`` at its pad
 ``spi_miso`` at the master                         needed 40 ns before the rising edge, held
                                                    0 ns after it
-``spi_miso`` board load                            at most 9.5 pF
 ``spi_cs_n`` falling to the first rising edge      at least half a period (50 ns at 10 MHz)
 Last rising edge to ``spi_cs_n`` rising            at least half a period
 ``spi_cs_n`` high between transfers                at least 200 ns
 Register write takes effect                        within 16 CCLK cycles of the byte's last
                                                    rising edge
 =================================================  =============================================
-
-The kit characterises its tri-state pads up to 10 pF at the pad, and the pad's own pin adds
-0.35 pF, so the ``spi_miso`` line on the board may load the pin with at most 9.5 pF. The
-egress pads drive the 10 pF that the line cards present.
 
 Address map
 -----------

@@ -1,8 +1,10 @@
 # SLEW AND CAPACITANCE
 # Routed wires are longer than the placement estimate, and some long nets
 # now break the slew and capacitance limits (the SRAM inputs' 0.6 ns too).
+# Detailed routing and the antenna diodes add more, up to 40% on the worst
+# nets of the fourth routed run, so the repair keeps a margin.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin 30 -cap_margin 30 -verbose
 
 global_route -start_incremental
 detailed_placement

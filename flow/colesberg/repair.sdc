@@ -12,6 +12,9 @@ set cclk_scan_inputs {}
 for {set chain 0} {$chain < 10} {incr chain} {
   lappend cclk_scan_inputs "ing_data\[$chain\]"
 }
+# The lclk chains' inputs and ing_fp also have no input delay at the tester,
+# against 1.0 ns in functional mode, so their hold side is repaired at 0 ns.
+set_input_delay -clock lclk -min 0.0 [get_ports {ing_data[10] ing_data[11] ing_data[12] ing_data[13] ing_data[14] ing_fp}]
 set_input_delay -clock cclk -min 0.0 -add_delay [get_ports $cclk_scan_inputs]
 set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports {ing_data[15]}]
 # The bus pads reach cclk and spi_sclk flops only as scan inputs, which
