@@ -70,3 +70,21 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - 16 density markers (partial)
      - about 32,000 placed cells, core 5.61 mm2
+   * - ``2026-12-24_cm_channel_blockage``
+     - bb5808d
+     - global routing, stopped
+     - n/a
+     - n/a
+     - n/a
+     - 8,804 items after 10 extra iterations
+     - n/a
+     - core 1804.8 x 3118.5 um
+   * - ``2026-12-24_fourth_route``
+     - cfa848c
+     - GDS, partial sign-off
+     - +0.123 (shift), +0.144 (func)
+     - 0
+     - -0.989 (shift, slow), -0.039 (func, fast)
+     - 0
+     - 0 (router)
+     - core 1804.8 x 3118.5 um
