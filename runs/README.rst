@@ -1,6 +1,12 @@
 Runs
 ====
 
+RTL freeze: commit bb5808d. The RTL has not changed since, and a later change needs a reason
+from a report, a review or a failing test. The outline was set at freeze from the third routed
+run: 0.6668 mm2 of placed standard cells (no fill or decap) and 2.2597 mm2 of macros give 52%
+over a core of 1804.8 x 3118.5 um, so the die is 2584.8 x 3900 um (10,080,720 um2). The width
+never grows.
+
 One row per run that decided something. Slacks are at the slow corner (setup) and the fast
 corner (hold), in ns; ``est.`` marks figures from placement parasitics rather than extraction.
 

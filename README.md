@@ -10,41 +10,38 @@ sent out on four egress buses with a forwarded clock. The chip is one flat IHP S
 
 ![Placed chip](runs/layout.png)
 
-**Status: not signed off.** The RTL, the testbench and the flow to a routed, sealed and filled
-GDS exist at full size, and the bench passes with every one of the 1344 VT1.5 delivered. The
-sign-off run on the third routed database (commit 9371005, run
-`runs/2026-12-24_signoff_third_route.rst`) passes design, bench, coverage, mutants, gate-level
-simulation, equivalence, RTL match, structure, crossings, placement, macros, grid, antennas,
-power, static IR drop, parasitics, corners, constraints and exceptions, and leaves these open:
-setup and hold (the corrected CM word across the die, scan inputs against crossing bounds, a few hold endpoints), clock-pin slew,
-slew and capacitance on a few nets and the spi_miso pad, the routing top layer (ports on the
-bond pads), DRC density and the record, listed with their figures in `tb/pending`. The LCLK tree
-misses its insertion and skew targets after routing. RTL freeze is not declared yet.
+**Status: not signed off.** The RTL is frozen at commit bb5808d: later RTL changes need a
+reason from a report, a review or a failing test. The die is 2584.8 x 3900 um
+(10,080,720 um2, 10.08 mm2), with a core of 1804.8 x 3118.5 um set for 52% routed
+utilization. The bench passes with every one of the 1344 VT1.5 delivered. The fourth routed
+run (commit cfa848c, `runs/2026-12-24_fourth_route.rst`) meets setup in both modes at every
+corner and the LCLK targets; hold in shift mode, clock-pin slew, slew and capacitance on a
+few nets, the spi_miso pad's load, the routing top layer (ports on the bond pads) and DRC
+stay open, each listed with its figure in `tb/pending`.
 
 ## Targets and measured results
 
-Figures come from the bench at commit 903b51b and from the third routed run and its sign-off
-run (`runs/2026-12-24_third_route.rst`, `runs/2026-12-24_signoff_third_route.rst`), unless a
-row names another run. SRAM timing rests on the kit's Liberty at each
-corner.
+Figures come from the bench at commit bb5808d and from the partial sign-off of the fourth
+routed run (`runs/2026-12-24_fourth_route.rst`), unless a row names another run. SRAM timing
+rests on the kit's Liberty at each corner.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput, VT1.5 each way | 1344 | 1344 delivered, every byte checked (bench workload) | met |
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles in every frame (bench, ALIGN_DEPTH 64) | met |
-| CCLK period | 9.645 ns, slow corner with OCV | setup -3.376 ns; 60 endpoints on the corrected CM word (from the page-tag registers through the decoder to the banks and the crossbar, down to -3.30 ns) and 11 scan inputs of the cclk chains (sign-off) | open |
-| Hold | slow and fast corners | -0.696 ns slow (ing_data[14]), -0.179 ns fast (scan hops) (sign-off) | open |
-| Ingress input delay | 5.8 ns max, 1.0 ns min | constrained; not judged apart from the hold misses above | open |
-| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | +0.578 ns setup (slow), +0.075 ns hold (fast) (flow) | met in the flow |
-| SPI input and output delay | 40 ns | MISO +0.447 ns setup (flow) | met in the flow |
-| LCLK insertion from the pad | at most 3.5 ns | 4.244 ns, slow corner, after routing (`scripts/lclk_tree.tcl` on the third routed run, flow SPEF) | open |
-| LCLK skew | at most 0.6 ns | 1.312 ns slow, 0.611 ns fast, after routing (same run); 0.444 ns after the tree (est.) | open |
-| Core utilization | 52% | 50.1% placed, about 52% routed (flow) | open until freeze |
-| Static IR drop | 3% per rail | 0.43% VDD, 0.38% VSS on the workload at the typical corner, fed at the supply pads (sign-off) | met |
-| Scan | at least 8 chains | 16 chains (269 to 567 flops); a pattern flushes through every chain of the routed netlist (`scripts/scan_shift.sh`) | met |
-| DRC / LVS | clean | LVS 28 of 28 on the sealed and filled GDS; DRC: 16 density markers on Metal2 to Metal4 fill windows, extra rules not finished | open |
-| Die | height set by the pad columns | 2580 x 3900 um (10.06 mm2), core 1800 x 3118.5 um | before freeze |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.144 ns (func), +0.123 ns (shift) | met |
+| Hold | slow and fast corners | -0.039 ns (func, fast, an SRAM address), -0.989 ns (shift, slow, ing_fp) | open |
+| Ingress input delay | 5.8 ns max, 1.0 ns min | met in functional mode (sign-off slack) | met |
+| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | +0.144 ns setup (worst path of the chip) | met |
+| SPI input and output delay | 40 ns | MISO +0.378 ns setup | met |
+| LCLK insertion from the pad | at most 3.5 ns | 3.027 ns, slow corner, flow extraction (`scripts/lclk_tree.tcl` method) | met |
+| LCLK skew | at most 0.6 ns | 0.242 ns, slow corner, flow extraction | met |
+| Core utilization | 52% | 52.0% routed on the third routed run, which set the outline | met |
+| Static IR drop | 3% per rail | 0.43% VDD, 0.38% VSS on the workload at the typical corner (third routed run) | met |
+| Scan | at least 8 chains | 16 chains; a pattern flushes through every chain of the routed netlist (third routed run) | met |
+| DRC / LVS | clean | LVS 28 of 28 and DRC density open on the third routed run; the fourth's decks are in `runs/` | open |
+| Die | height set by the pad columns | 2584.8 x 3900 um (10.08 mm2), core 1804.8 x 3118.5 um | frozen |
 
 ## Using the repository
 
@@ -54,7 +51,7 @@ corner.
 | `make sim` | every bench run with Verilator, with a summary line |
 | `make depths` | the skew and workload runs at ALIGN_DEPTH 24 and 48 |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement in `build/flow` |
-| `make signoff` | the whole flow to GDS and a full `signoff` run |
+| `make signoff` | the whole flow to GDS, a full `signoff` run and the own checks on the layout (scan shift, four-state reset, LCLK tree, targets), with a summary in `build/signoff/summary.txt` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
