@@ -13,7 +13,7 @@ REPORTS = $(BUILD)/reports/ihp-sg13g2/colesberg/base
 STAMPS = $(BUILD)/stamps
 TCL = $(COLESBERG_ROOT)/flow/colesberg
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan timing-place timing-final timing-ports cell-count clean FORCE
+.PHONY: synth floorplan place cts route finish check-place check-floorplan timing-place timing-final timing-ports cell-count layout-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -122,6 +122,12 @@ cell-count:
 	@mkdir -p $(BUILD)/cell_count
 	cd $(COLESBERG_ROOT) && CELL_COUNT_FILE=$(COLESBERG_ROOT)/runs/cell_count.rst \
 	  yosys -q -c $(TCL)/cell_count.tcl -l $(BUILD)/cell_count/yosys.log
+
+# LAYOUT PICTURE
+# runs/layout.png is the flow's final picture of the routed chip, scaled
+# down with ImageMagick.
+layout-picture: $(STAMPS)/finish.done
+	convert $(REPORTS)/final_all.webp.png -resize 480x $(COLESBERG_ROOT)/runs/layout.png
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

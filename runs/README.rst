@@ -94,3 +94,12 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - 0 (router)
      - core 1804.8 x 3118.5 um
+   * - ``2026-12-24_signoff_clean_checkout``
+     - 266494a (open list of d27940d)
+     - ``make signoff`` from a clean checkout, SIGNOFF FAIL (rtl not listed)
+     - +0.318
+     - 0
+     - -0.171 (shift, fast), -0.131 (func, slow)
+     - 0
+     - 0 (863 rules and density), LVS 28 of 28
+     - 32,740 cells, 0.679 mm2; die 10.08 mm2

@@ -5,24 +5,27 @@ tributaries on DS1 line cards. Four ingress STS-12 telecom buses (8 bits at 77.7
 aligned into a 103.68 MHz core, switched through four ingress banks, a 4x4 byte crossbar and
 four egress banks under SEC-DED-protected connection memories with hitless page swaps, and
 sent out on four egress buses with a forwarded clock. The chip is one flat IHP SG13G2 design:
-96 pads in the previous part's order around twelve kit SRAMs and about 32,000 placed standard cells
+96 pads in the previous part's order around twelve kit SRAMs and 32,740 placed standard cells
 (fill aside).
 
-![Placed chip](runs/layout.png)
+![Routed chip](runs/layout.png)
 
 **Status: not signed off.** The RTL is frozen at commit bb5808d: later RTL changes need a
 reason from a report, a review or a failing test. The die is 2584.8 x 3900 um
 (10,080,720 um2, 10.08 mm2), with a core of 1804.8 x 3118.5 um set for 52% routed
-utilization. The bench passes with every one of the 1344 VT1.5 delivered. The fourth routed
-run (commit cfa848c, `runs/2026-12-24_fourth_route.rst`) meets setup in both modes at every
-corner and the LCLK targets; hold in shift mode, clock-pin slew, slew and capacitance on a
-few nets, the spi_miso pad's load, the routing top layer (ports on the bond pads) and DRC
-stay open, each listed with its figure in `tb/pending`.
+utilization. A full `make signoff` from a clean checkout (commit 266494a, run
+`runs/2026-12-24_signoff_clean_checkout.rst`) rebuilt the chip to a sealed and filled GDS and
+passed 23 checks, among them DRC, LVS, gate-level simulation, equivalence, crossings, power
+and IR drop, and the own checks (scan shift, four-state reset, LCLK tree, targets). Setup is
+met in both modes at every corner. Open, each with its figure in `tb/pending`: hold on a few
+endpoints (down to -0.171 ns), one port register's clock skew in shift mode, slew on 7 pins
+and the spi_miso pad's load, the routing top layer (ports on the bond pads) and the RTL
+match, which failed in that run because it was not listed yet.
 
 ## Targets and measured results
 
-Figures come from the bench at commit bb5808d and from the partial sign-off of the fourth
-routed run (`runs/2026-12-24_fourth_route.rst`), unless a row names another run. SRAM timing
+Figures come from the bench at commit bb5808d and from the clean-checkout sign-off run
+(`runs/2026-12-24_signoff_clean_checkout.rst`, recorded in `runs/signoff.csv`). SRAM timing
 rests on the kit's Liberty at each corner.
 
 | Target | Specification | Measured | State |
@@ -30,18 +33,20 @@ rests on the kit's Liberty at each corner.
 | Throughput, VT1.5 each way | 1344 | 1344 delivered, every byte checked (bench workload) | met |
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles in every frame (bench, ALIGN_DEPTH 64) | met |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.144 ns (func), +0.123 ns (shift) | met |
-| Hold | slow and fast corners | -0.039 ns (func, fast, an SRAM address), -0.989 ns (shift, slow, ing_fp) | open |
-| Ingress input delay | 5.8 ns max, 1.0 ns min | met in functional mode (sign-off slack) | met |
-| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | +0.144 ns setup (worst path of the chip) | met |
-| SPI input and output delay | 40 ns | MISO +0.378 ns setup | met |
-| LCLK insertion from the pad | at most 3.5 ns | 3.027 ns, slow corner, flow extraction (`scripts/lclk_tree.tcl` method) | met |
-| LCLK skew | at most 0.6 ns | 0.242 ns, slow corner, flow extraction | met |
-| Core utilization | 52% | 52.0% routed on the third routed run, which set the outline | met |
-| Static IR drop | 3% per rail | 0.43% VDD, 0.38% VSS on the workload at the typical corner (third routed run) | met |
-| Scan | at least 8 chains | 16 chains; a pattern flushes through every chain of the routed netlist (third routed run) | met |
-| DRC / LVS | clean | LVS 28 of 28 and DRC density open on the third routed run; the fourth's decks are in `runs/` | open |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.318 ns (func), +0.639 ns (shift), TNS 0 | met |
+| Hold | slow and fast corners | -0.131 ns (func, slow), -0.002 ns (func, fast), -0.171 ns (shift, fast); at most 4 endpoints | open |
+| Ingress input delay | 5.8 ns max, 1.0 ns min | no ingress path misses in functional mode | met |
+| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | +0.575 ns setup (egr_data[21]) | met |
+| SPI input and output delay | 40 ns | MISO +0.318 ns setup; spi_mosi hold -0.171 ns in shift mode only | met in functional mode |
+| LCLK insertion from the pad | at most 3.5 ns | 2.954 ns, slow corner (`scripts/lclk_tree.tcl`, sign-off extraction) | met |
+| LCLK skew | at most 0.6 ns | 0.451 ns slow, 0.191 ns fast | met |
+| Core utilization | 52% | 52.2% routed | met |
+| Static IR drop | 3% per rail | VDD 0.443%, VSS 0.366% on the workload at the typical corner | met |
+| Scan | at least 8 chains | 16 chains (270 to 567 flops); a pattern flushes through every chain of the routed netlist | met |
+| DRC / LVS | clean | DRC 0 (863 rules and density), LVS 28 of 28 on the sealed and filled GDS | met |
 | Die | height set by the pad columns | 2584.8 x 3900 um (10.08 mm2), core 1804.8 x 3118.5 um | frozen |
+
+The workload's power at the typical corner is 171 mW (77 mW in the pads, 49 mW in the SRAMs).
 
 ## Using the repository
 
@@ -52,6 +57,7 @@ rests on the kit's Liberty at each corner.
 | `make depths` | the skew and workload runs at ALIGN_DEPTH 24 and 48 |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement in `build/flow` |
 | `make signoff` | the whole flow to GDS, a full `signoff` run and the own checks on the layout (scan shift, four-state reset, LCLK tree, targets), with a summary in `build/signoff/summary.txt` |
+| `make -f flow/flow.mk layout-picture` | `runs/layout.png` from the flow's final picture of the routed chip (ImageMagick) |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
