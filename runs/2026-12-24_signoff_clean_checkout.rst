@@ -87,8 +87,11 @@ Open items, with the tool's lines
   the registers they feed stay unmatched or are reported to differ. The same check with the
   RTL's ``scan_en`` gate of the input registers taken out gave the same 2438 points, so that
   gate is not the cause. ``equiv`` (final against synthesized netlist) and ``gatesim`` (20 runs
-  on both netlists) pass. The third routed run passed ``rtl`` with 6082 registers. The cause
-  was not found in this session.
+  on both netlists) pass. The third routed run passed ``rtl`` with 6082 registers. The final
+  netlist has 69 registers without an RTL partner, named after the output FIFOs' synchronizer
+  inputs (``u_write_sync.d``) where the RTL has ``write_gray``, so the likely cause is how
+  synthesis named the merged pointer registers; this was not verified, and the cause was not
+  found in this session.
 
 Weaknesses seen
 ---------------
