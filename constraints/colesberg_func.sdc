@@ -22,7 +22,10 @@ if {![info exists ::colesberg_scan_enable_free]} {
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The egress bus and egr_clk drive 10 pF; spi_miso and irq_n drive one host pin
+# and a short trace on the same card.
 set_load 10.0 [all_outputs]
+set_load 8.0 [get_ports {spi_miso irq_n}]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay
@@ -47,11 +50,11 @@ set_input_delay -clock spi_sclk -clock_fall -max 40.0 $spi_inputs
 set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 set_output_delay -clock spi_sclk -max 40.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]
-# The falling spi_cs_n turns the MISO driver on. The master reads MISO only from
-# the first data byte of a read, which follows the command, two address bytes
-# and the dummy byte, 32 rising spi_sclk edges after spi_cs_n falls; in a write
-# it reads nothing. The enable therefore has a second cycle of spi_sclk, which
-# is 68 ns more than the two pads need.
+# The falling spi_cs_n turns the MISO driver on. The master does not sample MISO
+# at the first rising edge of a transfer, so the enable is timed to the second,
+# which leaves 67 ns from the latest spi_cs_n to the master's setup. The
+# testbench's SPI master allows the enable those 67 ns and checks MISO from the
+# second rising edge on.
 set_multicycle_path -setup 2 -from [get_ports spi_cs_n] -to [get_ports spi_miso]
 # The hold check of the enable path stays on its first edge.
 set_multicycle_path -hold 1 -from [get_ports spi_cs_n] -to [get_ports spi_miso]

@@ -17,7 +17,10 @@ set_case_analysis 1 [get_ports scan_en]
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The egress bus and egr_clk drive 10 pF; spi_miso and irq_n drive one host pin
+# and a short trace on the same card.
 set_load 10.0 [all_outputs]
+set_load 8.0 [get_ports {spi_miso irq_n}]
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -5,8 +5,10 @@ cells = 60000
 [limits]
 ir_drop_pct = 3
 
+# The chip's ports sit on their bond pads on TopMetal2, and a routing top layer
+# counts ports, so signal routing on Metal1 to Metal5 is held by the goals on
+# the signal wire length of TopMetal1 and TopMetal2 below.
 [routing]
-top_layer = "Metal5"
 top_supply_layer = "TopMetal2"
 
 [decks]
@@ -89,6 +91,13 @@ output_ns = [0.0, 10.0]
 against = "pin"
 
 # BOARD DRIVERS AND LOADS
+# The 10 pF load is the egress bus's. The SPI and interrupt outputs drive one
+# host pin and a short trace on the same card.
+[[timing.port]]
+name = ["spi_miso", "irq_n"]
+modes = ["func", "shift"]
+load_ff = 8000.0
+
 [[timing.port]]
 name = "*"
 modes = ["func", "shift"]
@@ -98,3 +107,19 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_vt15_delivered"
 min = 1344
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 2584.8 x 3900 um: the core width for 52% routed utilization, the height set
+# by the west and east pad columns.
+[[goal]]
+figure = "die_area_um2"
+max = 10080721
+
+# SIGNAL ROUTING ON METAL1 TO METAL5
+[[goal]]
+figure = "wire_length_TopMetal1_um"
+max = 0
+
+[[goal]]
+figure = "wire_length_TopMetal2_um"
+max = 0

@@ -207,6 +207,57 @@ foreach net [$block getNets] {
 }
 utl::info FLW 147 "$across buffer copies for sinks across a macro, $skipped sinks left where the parent is full."
 
+# GATED BRANCH ROOTS
+# A clock gate whose branch has a tree of its own stays where the placer
+# put it, beside its enable logic, and drives the root of that tree from
+# there. In the clean-checkout run the field gate of the egress reader
+# drove 0.21 pF of routed wire that way (1.08 ns at the slow corner), and
+# its registers were clocked 1.4 ns after the rest of cclk. Each such gate
+# is moved beside the buffers that it drives, where they lie more than
+# 100 um away.
+set moved 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  set tree 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] eq $inst} {
+      continue
+    }
+    lappend loads $iterm
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set tree 1
+    }
+  }
+  if {!$tree} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {abs([::colesberg::microns $old_x] - $centre_x) + abs([::colesberg::microns $old_y] - $centre_y)}]
+  if {$distance < 100} {
+    continue
+  }
+  lassign [free_spot $centre_x $centre_y] x y
+  $inst setLocation [::colesberg::dbu $x] [::colesberg::dbu $y]
+  $inst setPlacementStatus PLACED
+  utl::info FLW 148 [format "%s moved from (%.0f, %.0f) to (%.0f, %.0f) um, beside the root of %s." \
+    [$inst getName] [::colesberg::microns $old_x] [::colesberg::microns $old_y] $x $y [$net getName]]
+  incr moved
+}
+utl::info FLW 149 "$moved clock gates moved to the roots of their branches."
+
 # PORT BUDGETS AFTER THE TREE
 # With the tree built the constraints are read again, so that the clocks
 # are propagated before timing repair.

@@ -22,3 +22,9 @@ set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports {ing_data[15]}]
 # that repair can give them the hold delay that shift needs.
 set_false_path -from [get_clocks lclk] -through [get_ports $cclk_scan_inputs] -to [get_clocks cclk]
 set_false_path -from [get_clocks lclk] -through [get_ports {ing_data[15]}] -to [get_clocks spi_sclk]
+
+# SPI INPUTS IN SHIFT MODE
+# The tester drives spi_mosi and spi_cs_n against the rising spi_sclk edge
+# with no input delay, where the host drives them on the falling edge, so
+# repair sees their hold side here as well.
+set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports {spi_mosi spi_cs_n}]

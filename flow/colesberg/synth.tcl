@@ -6,6 +6,15 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # added the scan flops.
 setattr -set keep 1 t:sg13g2_IOPad*
 
+# REGISTERS KEEP THEIR NAMES
+# Synthesis would merge registers that always hold the same value: the top
+# bits of a FIFO's binary and Gray counts, and the write_run flags of FIFOs
+# that leave reset together. The RTL match then finds no partner for the
+# merged ones, and leaves what they feed unproved, so every register is kept.
+yosys proc_clean
+yosys proc
+yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffe} {t:$adffe} {t:$sdff} {t:$sdffe} {t:$aldff} {t:$dffsr}
+
 # COARSE, FLAT
 synth -flatten -top $::env(DESIGN_NAME) -run :fine \
   -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
