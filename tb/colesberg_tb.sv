@@ -1171,6 +1171,10 @@ module colesberg_tb;
     int          used_slot;
     int          used_trib;
     int          swap_frame_at;
+    int          edge_index;
+    int          position;
+    real         release_ns;
+    logic [31:0] pattern;
 
     // A write that starts while rst_n is low and runs past its release is ignored.
     wait_cycle(RESET_CYCLES - 6);
@@ -1355,15 +1359,22 @@ module colesberg_tb;
                      normal_store(0, 64'h2021_2223_2425_2627)));
     end
 
-    // rst_n pulsed inside a write transfer: ignored to its end
+    // rst_n pulsed inside a write transfer: ignored to its end. rst_n rises 50 to 90 ns before a rising
+    // edge, and the bits from that edge on form a complete write of IDLE. The shift logic takes them as a
+    // new transfer, so only the block flag keeps the write out.
     wait_at(swap_frame_at, 4, 0);
+    edge_index = pick(3, 20);
+    release_ns = 50.0 + 100.0 * real'(edge_index) - real'(pick(50, 90));
+    pattern = {8'h02, 8'h00, REG_IDLE, 8'h22};
+    for (int index = 0; index < 80; index++) data[index] = 8'h00;
+    for (int index = 0; index < edge_index + 32; index++) begin
+      position = index < edge_index ? index : index - edge_index;
+      data[index / 8][7 - index % 8] = pattern[31 - position];
+    end
     fork
+      u_spi.raw(edge_index + 32, edge_index + 32, data);
       begin
-        data[0] = 8'h22;
-        u_spi.write({8'h00, REG_IDLE}, 1, data);
-      end
-      begin
-        #(real'(pick(300, 2500)));
+        #(release_ns - real'(RESET_MIN_CYCLES * lclk_period_ps + 100) / 1000.0);
         pulse_reset(first, last);
       end
     join

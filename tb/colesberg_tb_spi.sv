@@ -10,12 +10,29 @@ module colesberg_tb_spi (
 
   logic [7:0] tx [MAX_BYTES];
   logic [7:0] rx [MAX_BYTES];
-  int         miso_faults = 0;    // MISO not released or not 0 where it must be
+  int         miso_faults = 0;    // MISO not released, not settled or not 0 where it must be
   int         transfers = 0;
   bit         short_end = 0;     // raise spi_cs_n with the last falling edge, half a period after the last rise
   realtime    last_rise = 0.0;
   realtime    started_at = 0.0;
   bit         trace = 0;
+
+  // MISO AT THE MASTER
+  // Zero-delay RTL turns the pad driver on with spi_cs_n, but the constraints time that path to the
+  // second rising edge, which allows it 67 ns (two periods less the half period, input delay, output
+  // delay and uncertainty). The master therefore takes spi_miso as settled 67 ns after spi_cs_n falls,
+  // or at its last change, and from the second rising edge on needs it settled for its 40 ns setup.
+  localparam realtime ENABLE_NS = 67.0;
+  localparam realtime SETUP_NS = 40.0;
+  localparam int      VALID_BIT = 1;      // first rising edge, counted from 0, at which spi_miso is checked
+
+  realtime    settled_at = 0.0;
+
+  always @(spi_miso) begin
+    if ($realtime > settled_at) settled_at = $realtime;
+  end
+
+  always @(negedge spi_cs_n) settled_at = $realtime + ENABLE_NS;
 
   initial begin
     trace = $test$plusargs("trace");
@@ -32,7 +49,7 @@ module colesberg_tb_spi (
   // BIT LEVEL
   // MOSI changes 20 ns after each falling edge, within the 40 ns input delay, and MISO is read at the
   // rising edge. The pull-up on spi_miso reads 1 while the pad is released. quiet_bits is the number of
-  // leading bits in which MISO must be 0.
+  // leading bits in which MISO must be 0, from VALID_BIT on.
   function automatic void miso_fault(string text);
     miso_faults++;
     if (miso_faults == 1) $error("spi_miso %s, in the transfer started at %t", text, started_at);
@@ -50,7 +67,13 @@ module colesberg_tb_spi (
       spi_sclk = 1'b1;
       last_rise = $realtime;
       rx[index / 8][7 - index % 8] = spi_miso;
-      if (index < quiet_bits && spi_miso !== 1'b0) miso_fault($sformatf("not 0 in bit %0d", index));
+      if (index >= VALID_BIT) begin
+        if (last_rise - settled_at < SETUP_NS) begin
+          miso_fault($sformatf("not settled for the master's setup at the rising edge of bit %0d", index));
+        end else if (index < quiet_bits && spi_miso !== 1'b0) begin
+          miso_fault($sformatf("not 0 in bit %0d", index));
+        end
+      end
       #50;
       spi_sclk = 1'b0;
     end
