@@ -14,7 +14,8 @@ Pads
 
 There are 78 signal pads and 18 supply pads, in the order of the part that Colesberg-TST
 replaces. The package pins follow the pad ring in the same cyclic order, and the four pins left
-over are not connected. The pad-to-package map is delivered with the layout.
+over are not connected. The package pin and bond-pad position of every pad are listed in the
+Colesberg-TST pad-to-package map, which is generated from the routed layout.
 
 =====  =====  ======  ======================================================================
 Side   Pads   Signal  Supply pairs
@@ -25,8 +26,9 @@ North  8      4       one I/O, one core
 South  10     6       one I/O, one core
 =====  =====  ======  ======================================================================
 
-Every input uses ``sg13g2_IOPadIn``. Every output is specified into a 10 pF load. The board is
-modelled as driving each input through ``sg13g2_buf_4``.
+Every input uses ``sg13g2_IOPadIn``. The egress outputs and ``egr_clk`` are specified into
+10 pF, and ``spi_miso`` and ``irq_n`` into 8 pF (one host pin and a short trace on the card).
+The board is modelled as driving each input through ``sg13g2_buf_4``.
 
 West side, north to south
 -------------------------
@@ -209,7 +211,8 @@ SPI port
 The SPI port is a slave in mode 0 (CPOL 0, CPHA 0), MSB first, with ``spi_cs_n`` active low.
 ``spi_mosi`` and ``spi_cs_n`` are sampled on the rising edge of ``spi_sclk`` and ``spi_miso``
 is launched on the falling edge. ``spi_miso`` is high-impedance while ``spi_cs_n`` is high and
-driven while it is low, at 0 while ``rst_n`` is low.
+driven while it is low, at 0 while ``rst_n`` is low. The master must not sample it at the first
+rising edge of a transfer (see Timing).
 
 Transfers
 ---------
@@ -222,8 +225,8 @@ Read       0x03, address [15:8], address [7:0], dummy byte, then one byte per da
 =========  ============================================================================
 
 - The address is incremented after each data byte, from 0xFFFF to 0x0000.
-- ``spi_miso`` is 0 during the command, address and dummy bytes and during a write. In a read,
-  data byte ``n`` returns address ``A + n``.
+- ``spi_miso`` is 0 from the second rising edge to the end of the dummy byte, and to the end of
+  a write. In a read, data byte ``n`` returns address ``A + n``.
 - A read fetches one byte beyond the last one clocked out. A read that ends at 0x0FFF thus
   fetches 0x1000, which sets IRQ_STATUS.REFUSED while a swap is pending.
 - Any other command byte makes the transfer ignored to its end, with ``spi_miso`` at 0.
@@ -244,12 +247,19 @@ Figure                                             Value
                                                    ``spi_sclk`` at its pad
 ``spi_miso`` at the master                         needed 40 ns before the rising edge, held
                                                    0 ns after it
+First rising edge at which ``spi_miso`` is valid   the second of the transfer (bit 6 of the
+                                                   command byte)
 ``spi_cs_n`` falling to the first rising edge      at least half a period (50 ns at 10 MHz)
 Last rising edge to ``spi_cs_n`` rising            at least half a period
 ``spi_cs_n`` high between transfers                at least 200 ns
 Register write takes effect                        within 16 CCLK cycles of the byte's last
                                                    rising edge
 =================================================  =============================================
+
+The falling ``spi_cs_n`` turns the ``spi_miso`` driver on. That path is timed with the same 40 ns
+input delay as every ``spi_cs_n`` path, which leaves it no time before the master's 40 ns setup
+at the first rising edge, so it is timed to the second rising edge instead. Bit 7 of the command
+byte is therefore the only bit in which ``spi_miso`` is not defined.
 
 Address map
 -----------
@@ -270,6 +280,10 @@ A register read captures the register in one CCLK cycle, during the byte before 
 shifts it out (the dummy byte for the first). Reserved bits read 0 and ignore writes. Event bits
 and counters are set only while the logic that reports them is out of reset.
 
+Every register is 8 bits wide, and the reset values below are those after ``rst_n``. Writes to
+the read-only registers and to the unused addresses 0x0E to 0xFF are ignored. A read has no side
+effect, except that a refused read of a CM window sets IRQ_STATUS.REFUSED.
+
 ========  ==============  ==============  =======  ==============================================
 Address   Name            Access          Reset    Contents
 ========  ==============  ==============  =======  ==============================================
@@ -277,8 +291,8 @@ Address   Name            Access          Reset    Contents
 0x01      REV             RO              0x01     revision
 0x02      CTRL            RW              0x00     map enable, page source, raw CM access
 0x03      COMMAND         W, reads 0x00            swap and soft resets
-0x04      STATUS          RO                       pages, swap, map, timing, reset state
-0x05      LOCK            RO                       port lock state
+0x04      STATUS          RO              0x00     pages, swap, map, timing, reset state
+0x05      LOCK            RO              0x00     port lock state
 0x06      IRQ_STATUS      W1C             0x00     interrupt events
 0x07      IRQ_EN          RW              0x00     interrupt enables
 0x08      IDLE            RW              0xFF     idle byte
@@ -466,6 +480,39 @@ through slot ``i`` sets ``trib[b] = T``, ``src[q] = b`` and ``en[q] = 1`` in ICM
 tributary and an egress port takes one source. A ``trib`` above 335 or a ``slot`` above 479
 gives an undefined byte and must not be written.
 
+Map load and page swap
+======================
+
+A new map is written into the standby pages and made active by a swap. After the swap the
+standby pages hold the map that was active before it, not the one just loaded, so the next map
+must be written in full, or at least in every word where it differs from that older map.
+
+1. Read STATUS until SWAP_PENDING is 0, and clear IRQ_STATUS.REFUSED.
+2. Write ICM words 0 to 479 and ECM words 0 to 335. A word is stored when its offset 7 is
+   written, so one write transfer from 0x1000 to 0x1EFF loads the ICM page (3840 bytes, about
+   3.1 ms at 10 MHz) and one from 0x2000 to 0x2A7F the ECM page (2688 bytes, about 2.2 ms). In
+   normal mode the offsets that hold no data may carry any value.
+3. Read IRQ_STATUS. REFUSED at 1 means that a swap was pending during the load, some bytes were
+   dropped and the load must be repeated. A read-back returns the stored codewords.
+4. Request the swap. With CTRL.PAGE_SRC at 0, write 1 to COMMAND.SWAP. With PAGE_SRC at 1,
+   change ``page_sel`` within the window given in the specification, section Swap.
+5. Read STATUS until SWAP_PENDING is 0. ICM_PAGE and ECM_PAGE then show the new pages. The ICM
+   flips at the next ICM switch point, which comes once a frame, and the ECM one row later, so
+   a COMMAND.SWAP is complete within one frame and one row (about 139 us), and a pin swap about
+   70 us after its sample in core row 6.
+
+After ``rst_n`` the map is disabled, so the first load ends with a write of CTRL.MAP_EN = 1
+(with PAGE_SRC and CM_RAW unchanged). The ICM half starts at the next ICM switch point and the
+ECM half one row later, and STATUS.MAP_ACTIVE shows the ICM half. MAP_EN may be written in any
+transfer after the COMMAND.SWAP write, since a later write never takes effect at an earlier
+switch point, so the map never starts on the random page. With the pin as source, MAP_EN is
+written once STATUS.SWAP_PENDING has been seen at 1. Writing MAP_EN = 0 sends the idle byte on
+every egress tributary from the next switch points on.
+
+Once the map is active, a corrected word is counted in ICM_CE or ECM_CE and an uncorrectable
+one in ICM_UE or ECM_UE, with IRQ_STATUS.CM_UE. A faulty word of the active page can only be
+replaced through the standby page and a swap.
+
 Interrupt
 =========
 
@@ -488,6 +535,12 @@ COMMAND.SWAP and a ``page_sel`` change      CTRL.PAGE_SRC selects exactly one so
 PAGE_SRC write and the row 6 sample         the source in force at the sample decides. A write
                                             within 16 CCLK cycles of it may fall on either side.
                                             The last-value register is loaded either way.
+CM access in the cycle of a ``page_sel``    the order is free: the byte is taken (a write is
+swap request (row 6 sample)                 stored in the page that this swap makes active) or
+                                            refused with IRQ_STATUS.REFUSED set
+``page_sel`` change while the core timing   not sampled. The change is taken at the first row 6
+is unlocked (STATUS.TIMING_LOCK at 0)       sample after the timing locks, possibly a frame later
+                                            than on the other chips of the shelf.
 Swap request while one is pending           ignored
 Swap or MAP_EN write near a switch point    a write whose last rising edge is more than 16 CCLK
                                             cycles before the switch point takes effect there,
@@ -503,8 +556,11 @@ the same cycle
 IRQ_STATUS or PORT_ALARM write of 1 and a   the event wins and the bit stays set
 new event in the same cycle
 Counter at 255 and a new event              the counter stays at 255
-Soft reset and an SPI access                CM access and register writes are still accepted,
-                                            and the register file is not reset
+Soft reset during an SPI transfer,          every later byte is taken: CM access, register reads
+including one written earlier in the        and writes go on, and the register file is not
+same transfer                               reset. A swap that is pending and not yet half done
+                                            stays pending through a CORE_RST, so CM access stays
+                                            refused until the ECM flips after the relock.
 COMMAND.CORE_RST while CORE_RST_BUSY        ignored (LINE_RST while LINE_RST_BUSY likewise)
 CORE_RST and LINE_RST written together      both resets run, and each busy bit clears on its own
                                             release
@@ -515,8 +571,9 @@ ECM flip                                    request is cleared
 ``rst_n`` during a transfer                 the transfer is ignored to its end
 CM_RAW change and a staged word             the mode at the offset 7 write applies
 IDLE write and bytes in flight              bytes already in the pipeline may carry either value
-Data path and SPI on one CM                 never on one SRAM: the data path reads the active
-                                            page and SPI reaches the standby page
+SPI write of a CM word while the data path  never on one SRAM: the data path reads the active
+reads the same word                         page and SPI reaches the standby page, so the new
+                                            word is first used after the next swap
 Two egress ports on one source in a slot    both get the same byte (multicast in space)
 Two egress tributaries on one slot          both get the same bytes (multicast in time)
 ==========================================  ======================================================
