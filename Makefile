@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/colesberg.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci test cases model-check unit sram-models sim depths reset-4state bench \
-        synth place check-floorplan early signoff clean
+        synth place check-floorplan early signoff views pinmap check-selftest clean
 
 help:
 	@echo "make ci            what CI runs: bench, coverage and mutants by signoff, own checks, flow to placement, early sign-off"
@@ -12,6 +12,8 @@ help:
 	@echo "make place         synthesis, floorplan, power grid and placement (build/flow)"
 	@echo "make signoff       the whole flow to GDS, a full signoff run and the own checks on the layout"
 	@echo "                   (SIGNOFF_RECORD=--record renews runs/signoff.csv)"
+	@echo "make views         hand-off views of the final layout in build/views, and their check"
+	@echo "make pinmap        doc/pinmap.rst from the final layout (RUN=name of the run)"
 
 # REFERENCE MODEL AND CASES
 cases:
@@ -62,6 +64,14 @@ ci test: bench unit model-check sram-models reset-4state place check-floorplan e
 signoff:
 	$(MAKE) -f flow/flow.mk finish final-gds NUM_CORES=$(JOBS)
 	JOBS=$(JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
+
+# HAND-OFF
+views:
+	$(MAKE) -f flow/views.mk views views-check NUM_CORES=$(JOBS) SIGNOFF_OUT=$(abspath build/signoff/colesberg)
+
+pinmap:
+	scripts/pinmap.py build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb --output doc/pinmap.rst \
+	  $(if $(RUN),--run $(RUN))
 
 clean:
 	rm -rf build/*

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The whole sign-off after the flow: the signoff run in both modes at every corner, then the
-# project's own checks on the same layout. Every step runs, whatever the one before gave.
+# project's own checks on the same layout, the hand-off views with their check and the pin map.
+# Every step runs, whatever the one before gave.
 # A step that fails is open only where tb/pending has a row for it (signoff's own rows for
 # the signoff run, the step's name for the others); any other failure fails the whole.
 # SIGNOFF_RECORD=--record renews runs/signoff.csv.
@@ -41,6 +42,8 @@ step lclk_tree env LCLK_TREE_ODB="$results/6_final.odb" \
   LCLK_TREE_SPEF="$signoff_out/parasitics/CORNER.spef" \
   openroad -no_init -no_splash -exit scripts/lclk_tree.tcl
 step check_targets scripts/check_targets.py "$signoff_out/report.json" "$signoff_out/bench/run.test=workload.log"
+step views make -f flow/views.mk views views-check NUM_CORES="$jobs" SIGNOFF_OUT="$PWD/$signoff_out"
+step pinmap scripts/pinmap.py "$results/6_final.odb" --output build/views/pinmap.rst ${SIGNOFF_RUN:+--run "$SIGNOFF_RUN"}
 
 echo "=== summary"
 cat "$summary"

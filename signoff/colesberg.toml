@@ -50,11 +50,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 # PADS
-# The board's 10 pF lies above the output pads' Liberty max_capacitance, though their
-# tables reach 10 pF (tri-state) and 30 pF (30 mA output), so the outside pins are held to the tables.
+# The board's 10 pF (egress bus and egr_clk) and 8 pF (spi_miso and irq_n) lie above the output
+# pads' Liberty max_capacitance, though their tables reach 10 pF (tri-state) and 30 pF (30 mA
+# output), so the outside pins are held to the tables.
 [[timing.macro_pin]]
 name = ["u_pad_egr_data*/pad", "u_pad_egr_fp/pad", "u_pad_egr_clk/pad", "u_pad_irq_n/pad", "u_pad_spi_miso/pad"]
-reason = "a pad's outside pin drives the board's 10 pF, beyond Liberty's max_capacitance but within its tables"
+reason = "a pad's outside pin drives the board's 10 pF or 8 pF, beyond Liberty's max_capacitance but within its tables"
 
 # SCAN
 [[inserted]]
