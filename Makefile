@@ -73,5 +73,10 @@ pinmap:
 	scripts/pinmap.py build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb --output doc/pinmap.rst \
 	  $(if $(RUN),--run $(RUN))
 
+# BAD INPUTS OF THE OWN CHECKS
+# Needs a finished flow and sign-off build.
+check-selftest:
+	tests/checks/run_bad_inputs.sh build
+
 clean:
 	rm -rf build/*

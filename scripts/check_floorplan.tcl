@@ -28,7 +28,11 @@ foreach file [list $odb $setup $config] {
   }
 }
 source $setup
-read_db $odb
+if {[catch {read_db $odb} why]} {
+  fail "cannot read $odb: $why"
+  puts "CHECK FLOORPLAN FAIL"
+  exit 1
+}
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 proc um {dbu} {
@@ -374,7 +378,8 @@ proc clock_source {iterm} {
   }
   return ""
 }
-# Loads of a net, followed through buffers and delay cells.
+# Loads of a net, followed through buffers, delay cells and the scan-in
+# gates in front of each chain.
 proc loads {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -382,7 +387,8 @@ proc loads {net} {
       continue
     }
     set master [[[$iterm getInst] getMaster] getName]
-    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+    set scan_in_gate [expr {[string match scan_in_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"}]
+    if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master] || $scan_in_gate} {
       set out [[$iterm getInst] findITerm X]
       if {[$out getNet] ne "NULL"} {
         lappend found {*}[loads [$out getNet]]
@@ -438,7 +444,7 @@ for {set chain 0} {$chain < [llength $::colesberg::chain_clocks]} {incr chain} {
   }
 }
 if {$stitched == 0} {
-  puts "note scan chains are not stitched yet: chain count and domains not checked"
+  fail "no scan chain starts at an ing_data pad"
 } else {
   set chains 0
   for {set chain 0} {$chain < [llength $::colesberg::chain_clocks]} {incr chain} {
@@ -453,7 +459,7 @@ if {$stitched == 0} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SCD"} {
           set next [$iterm getInst]
-        } elseif {$pin eq "A1" && [string match *scan_mux* [[$iterm getInst] getName]]} {
+        } elseif {$pin eq "A1" && [regexp "g_scan\\\\?\\\[$chain\\\\?\\\]\\.u_scan_mux" [[$iterm getInst] getName]]} {
           set end_ok 1
         }
       }

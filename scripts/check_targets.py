@@ -73,7 +73,10 @@ def main():
     failures = []
     try:
         with open(options.report) as stream:
-            report = json.load(stream)
+            try:
+                report = json.load(stream)
+            except ValueError as error:
+                raise CannotRun(f"{options.report} is not JSON ({error})")
 
         # UTILIZATION
         # Placed standard cells without fill or decap, plus macros, over the core.
@@ -119,7 +122,7 @@ def main():
             failures.append(f"fp_to_fp_lclk is not fixed: {', '.join(sorted(set(values)))}")
         elif values[0] != str(expected):
             failures.append(f"fp_to_fp_lclk is {values[0]}, not {expected} at depth {depth}")
-    except (CannotRun, OSError, ValueError, KeyError) as error:
+    except (CannotRun, OSError, ValueError, KeyError, TypeError, AttributeError) as error:
         failures.append(str(error))
 
     if failures:

@@ -179,6 +179,51 @@ if {$mode eq "func"} {
     exit 1
   }
 
+  # A net that the SPEF leaves out is timed with its pin loads alone and
+  # looks fast, so every lclk net with a load must be annotated. The ports
+  # and the pads' outside pins are the board's.
+  if {$spef ne ""} {
+    sta::redirect_string_begin
+    report_parasitic_annotation -report_unannotated
+    set bare_nets {}
+    foreach line [split [sta::redirect_string_end] "\n"] {
+      set name [string trim $line]
+      if {![string match " *" $line] || [get_ports -quiet $name] ne ""} {
+        continue
+      }
+      set driver [get_pins -quiet $name]
+      if {$driver eq ""} {
+        puts "FAIL unannotated driver $name not found"
+        continue
+      }
+      set net [$driver net]
+      if {$net eq "NULL" || [get_name $driver] eq "pad"} {
+        continue
+      }
+      # The loads are counted on the net's own pin list, because
+      # get_pins -of_objects takes about 50 ms a net on this netlist.
+      set loads 0
+      set pins [$net pin_iterator]
+      while {[$pins has_next]} {
+        if {[[$pins next] is_load]} {
+          incr loads
+        }
+      }
+      $pins finish
+      if {$loads == 0} {
+        continue
+      }
+      foreach clock [get_property $driver clocks] {
+        if {[get_name $clock] eq "lclk"} {
+          dict set bare_nets [get_full_name $net] 1
+        }
+      }
+    }
+    if {[dict size $bare_nets] > 0} {
+      puts "FAIL [dict size $bare_nets] lclk nets have no parasitics in the SPEF, first [lindex [dict keys $bare_nets] 0]"
+    }
+  }
+
   set latest ""
   set earliest ""
   dict for {pin value} $latency {

@@ -1,21 +1,31 @@
 #!/usr/bin/env bash
-set -euo pipefail
+set -uo pipefail
 
-build=${BUILD:-build/tb}/reset_4state
-mkdir -p "$build"
-
-# packages first, then the units and the pad ring
-packages=$(grep -l '^package' rtl/*.sv || true)
-sources=$(ls rtl/*.sv | grep -v -x -F "$(printf '%s\n' $packages rtl/colesberg_chip.sv)")
-
-iverilog -g2012 -o "$build/sim" -s colesberg_reset_tb -c tb/models.f \
-  $packages $sources rtl/colesberg_chip.sv tb/colesberg_reset_tb.sv > "$build/build.log" 2>&1 || {
-  cat "$build/build.log"
-  echo "RESET 4-STATE FAIL: the RTL does not build in Icarus"
+fail() {
+  echo "RESET 4-STATE FAIL: $1"
   exit 1
 }
 
+# RESET_4STATE_RTL may name a copy of the RTL folder
+rtl=${RESET_4STATE_RTL:-rtl}
+build=${BUILD:-build/tb}/reset_4state
+[ -f "$rtl/colesberg_chip.sv" ] || fail "no chip RTL in $rtl"
+mkdir -p "$build"
+
+# packages first, then the units and the pad ring
+packages=$(grep -l '^package' "$rtl"/*.sv)
+sources=$(ls "$rtl"/*.sv | grep -v -x -F "$(printf '%s\n' $packages "$rtl/colesberg_chip.sv")")
+
+iverilog -g2012 -o "$build/sim" -s colesberg_reset_tb -c tb/models.f \
+  $packages $sources "$rtl/colesberg_chip.sv" tb/colesberg_reset_tb.sv > "$build/build.log" 2>&1 || {
+  cat "$build/build.log"
+  fail "the RTL does not build in Icarus"
+}
+
 # the bench prints its verdict last
-vvp -n "$build/sim" > "$build/run.log" 2>&1 || true
+vvp -n "$build/sim" > "$build/run.log" 2>&1
+status=$?
 cat "$build/run.log"
-grep -q '^RESET 4-STATE PASS' "$build/run.log"
+grep -q '^RESET 4-STATE FAIL' "$build/run.log" && exit 1
+grep -q '^RESET 4-STATE PASS' "$build/run.log" || fail "the bench gave no verdict (see $build/run.log)"
+[ "$status" -eq 0 ] || fail "the simulation stopped with status $status (see $build/run.log)"

@@ -16,8 +16,12 @@ for tool in yosys verilator; do
 done
 
 # CHAIN MAP
-# The flow writes the map only once the chains are stitched.
+# The flow writes the map only once the chains are stitched. Every chain of
+# the flow settings must be in it, on its own clock.
 [ -f "$chain_map" ] || fail "no scan chains (no chain map at $chain_map)"
+settings=flow/colesberg/setup.tcl
+read -r -a chain_clocks <<< "$(sed -n '/variable chain_clocks {/,/}/p' "$settings" 2> /dev/null | tr -d '{}' | sed 's/variable chain_clocks//' | tr '\n' ' ')"
+[ "${#chain_clocks[@]}" -gt 0 ] || fail "no chain_clocks in $settings"
 plusargs=()
 declare -A lengths
 while read -r line; do
@@ -33,6 +37,8 @@ while read -r line; do
     chain=${BASH_REMATCH[1]}
     [ -z "${lengths[$chain]:-}" ] || fail "chain $chain is listed twice in $chain_map"
     [ "$chain" -lt 32 ] || fail "chain $chain has no ing_data or egr_data bit"
+    [ "${BASH_REMATCH[2]}" = "${chain_clocks[$chain]:-}" ] \
+      || fail "chain $chain is on ${BASH_REMATCH[2]} in $chain_map, on ${chain_clocks[$chain]:-no clock} in $settings"
     lengths[$chain]=${BASH_REMATCH[3]}
     plusargs+=("+clock$chain=${BASH_REMATCH[2]}" "+length$chain=${BASH_REMATCH[3]}")
   else
@@ -40,6 +46,8 @@ while read -r line; do
   fi
 done < "$chain_map"
 [ "${#lengths[@]}" -gt 0 ] || fail "no scan chains (the map $chain_map lists none)"
+[ "${#lengths[@]}" -eq "${#chain_clocks[@]}" ] \
+  || fail "$chain_map lists ${#lengths[@]} chains, $settings ${#chain_clocks[@]}"
 
 # CELL MODELS
 # Flops and gates come from the kit's Liberty functions. The kit's own

@@ -1,0 +1,187 @@
+#!/usr/bin/env bash
+# Usage: tests/checks/run_bad_inputs.sh [BUILD]   (CHECKS_WORK sets the work folder)
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+
+build=$(realpath -m "${1:-build}")
+work=$(realpath -m "${CHECKS_WORK:-build/checks_selftest}")
+results=$build/flow/results/ihp-sg13g2/colesberg/base
+chain_map=$build/flow/reports/ihp-sg13g2/colesberg/base/3_scan_chains.txt
+signoff_out=$build/signoff/colesberg
+workload_log=$signoff_out/bench/run.test=workload.log
+cases=tests/cases/checks
+
+total=0
+missed=0
+
+# A case is met when the check exits nonzero, prints its own FAIL verdict
+# and a line that matches the expected reason; that line is shown.
+expect() {
+  local check=$1 name=$2 verdict=$3 reason=$4
+  shift 4
+  local log=$work/$check/$name.check.log
+  local start=$SECONDS
+  "$@" > "$log" 2>&1
+  local status=$?
+  local seen
+  seen=$(grep -m 1 -E -- "$reason" "$log")
+  total=$((total + 1))
+  if [ "$status" -ne 0 ] && grep -q -E -- "$verdict" "$log" && [ -n "$seen" ]; then
+    echo "ok    $check $name: $seen ($((SECONDS - start)) s)"
+  else
+    echo "MISS  $check $name: exit $status, expected '$reason' not seen (see $log)"
+    missed=$((missed + 1))
+  fi
+}
+
+derive() {
+  local check=$1
+  shift
+  "$@" > "$work/$check/derive.log" 2>&1 || {
+    echo "MISS  $check: bad inputs not derived (see $work/$check/derive.log)"
+    missed=$((missed + 1))
+  }
+}
+
+# An edit that matches nothing would leave a good input behind.
+unchanged() {
+  if cmp -s "$2" "$3"; then
+    echo "MISS  $1: the edit left $3 as $2"
+    missed=$((missed + 1))
+  fi
+}
+
+# Bad inputs that come from the design are derived from BUILD, which is only
+# read, into the work folder.
+for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models; do
+  rm -rf "${work:?}/$check"
+  mkdir -p "$work/$check"
+done
+
+# SCAN SHIFT
+dir=$work/scan_shift
+derive scan_shift $cases/scan_shift/perturb_netlist.py "$results/6_final.v" "$chain_map" "$dir"
+: > "$dir/empty.v"
+grep -v '^15 ' "$chain_map" > "$dir/chain_map_short.txt"
+unchanged scan_shift "$chain_map" "$dir/chain_map_short.txt"
+verdict='^FAIL scan_shift: '
+expect scan_shift netlist_missing "$verdict" 'netlist .* is missing' \
+  env SCAN_BUILD="$dir/netlist_missing" scripts/scan_shift.sh "$dir/none.v" "$chain_map"
+expect scan_shift netlist_empty "$verdict" 'Verilator could not build the netlist' \
+  env SCAN_BUILD="$dir/netlist_empty" scripts/scan_shift.sh "$dir/empty.v" "$chain_map"
+expect scan_shift chain_map_missing "$verdict" 'no chain map at' \
+  env SCAN_BUILD="$dir/chain_map_missing" scripts/scan_shift.sh "$results/6_final.v" "$dir/none.txt"
+expect scan_shift chain_map_short "$verdict" 'lists 15 chains' \
+  env SCAN_BUILD="$dir/chain_map_short" scripts/scan_shift.sh "$results/6_final.v" "$dir/chain_map_short.txt"
+expect scan_shift scd_swapped "$verdict" '^chain 0 clock cclk length [0-9]+: MISMATCH' \
+  env SCAN_BUILD="$dir/scd_swapped" scripts/scan_shift.sh "$dir/scd_swapped.v" "$chain_map"
+expect scan_shift chain_broken "$verdict" '^chain 3 clock cclk length [0-9]+: MISMATCH' \
+  env SCAN_BUILD="$dir/chain_broken" scripts/scan_shift.sh "$dir/chain_broken.v" "$chain_map"
+
+# FOUR-STATE RESET
+dir=$work/reset_4state
+mkdir -p "$dir/rtl_truncated" "$dir/irq_n_not_reset"
+cp rtl/*.sv "$dir/rtl_truncated/"
+head -n "$(($(wc -l < rtl/colesberg_core.sv) / 2))" rtl/colesberg_core.sv > "$dir/rtl_truncated/colesberg_core.sv"
+cp rtl/*.sv "$dir/irq_n_not_reset/"
+derive reset_4state sed -i -f $cases/reset_4state/irq_n_not_reset.sed "$dir/irq_n_not_reset/colesberg_regfile.sv"
+unchanged reset_4state rtl/colesberg_regfile.sv "$dir/irq_n_not_reset/colesberg_regfile.sv"
+verdict='^RESET 4-STATE FAIL'
+expect reset_4state rtl_missing "$verdict" 'no chip RTL in' \
+  env BUILD="$dir/work" RESET_4STATE_RTL="$dir/none" scripts/reset_4state.sh
+expect reset_4state rtl_truncated "$verdict" 'the RTL does not build in Icarus' \
+  env BUILD="$dir/work" RESET_4STATE_RTL="$dir/rtl_truncated" scripts/reset_4state.sh
+expect reset_4state irq_n_not_reset "$verdict" 'unknown output in LCLK cycle [0-9]+: .*irq_n x' \
+  env BUILD="$dir/work" RESET_4STATE_RTL="$dir/irq_n_not_reset" scripts/reset_4state.sh
+
+# LCLK TREE
+dir=$work/lclk_tree
+derive lclk_tree $cases/lclk_tree/perturb_spef.py "$signoff_out/parasitics" "$dir"
+mkdir -p "$dir/spef_empty"
+: > "$dir/spef_empty/slow_1p08V_125C.spef"
+: > "$dir/spef_empty/fast_1p32V_m40C.spef"
+verdict='^FAIL lclk_tree: '
+run_lclk_tree() {
+  env LCLK_TREE_ODB="$1" LCLK_TREE_SPEF="$2" openroad -no_init -no_splash -exit scripts/lclk_tree.tcl
+}
+expect lclk_tree odb_missing "$verdict" 'missing input .*none\.odb' \
+  run_lclk_tree "$dir/none.odb" "$signoff_out/parasitics/CORNER.spef"
+expect lclk_tree spef_missing "$verdict" 'missing input .*slow_1p08V_125C\.spef' \
+  run_lclk_tree "$results/6_final.odb" "$dir/none/CORNER.spef"
+expect lclk_tree spef_empty "$verdict" 'slow func: the session stopped early .*syntax error' \
+  run_lclk_tree "$results/6_final.odb" "$dir/spef_empty/CORNER.spef"
+expect lclk_tree leaf_missing "$verdict" 'slow func: [0-9]+ lclk nets have no parasitics' \
+  run_lclk_tree "$results/6_final.odb" "$dir/leaf_missing/CORNER.spef"
+expect lclk_tree leaf_loaded "$verdict" 'slow func: skew [0-9.]+ ns .* is over 0\.6 ns' \
+  run_lclk_tree "$results/6_final.odb" "$dir/leaf_loaded/CORNER.spef"
+
+# TARGETS
+dir=$work/check_targets
+derive check_targets $cases/check_targets/perturb_reports.py "$signoff_out/report.json" "$workload_log" "$dir"
+: > "$dir/empty.json"
+verdict='^FAIL check_targets: '
+expect check_targets report_missing "$verdict" 'No such file .*none\.json' \
+  scripts/check_targets.py "$dir/none.json" "$workload_log"
+expect check_targets report_empty "$verdict" 'empty\.json is not JSON' \
+  scripts/check_targets.py "$dir/empty.json" "$workload_log"
+expect check_targets macro_area_missing "$verdict" 'figure macro_area_um2 missing' \
+  scripts/check_targets.py "$dir/macro_area_missing.json" "$workload_log"
+expect check_targets utilization_over "$verdict" 'routed utilization [0-9.]+% is outside 52' \
+  scripts/check_targets.py "$dir/utilization_over.json" "$workload_log"
+expect check_targets die_wider "$verdict" 'die [0-9.]+ x [0-9.]+ um differs from' \
+  scripts/check_targets.py "$dir/die_wider.json" "$workload_log"
+expect check_targets workload_log_missing "$verdict" 'No such file .*none\.log' \
+  scripts/check_targets.py "$signoff_out/report.json" "$dir/none.log"
+expect check_targets fp_to_fp_missing "$verdict" 'figure missing: fp_to_fp_lclk' \
+  scripts/check_targets.py "$signoff_out/report.json" "$dir/fp_to_fp_missing.log"
+expect check_targets fp_to_fp_varies "$verdict" 'fp_to_fp_lclk is not fixed' \
+  scripts/check_targets.py "$signoff_out/report.json" "$dir/fp_to_fp_varies.log"
+expect check_targets bank_latency_8 "$verdict" 'cm_to_eb_cycles_bank2 is 8, not 7' \
+  scripts/check_targets.py "$signoff_out/report.json" "$dir/bank_latency_8.log"
+
+# FLOORPLAN
+dir=$work/check_floorplan
+derive check_floorplan env PLACED_ODB="$results/3_place.odb" CHAIN_MAP="$chain_map" CASES_DIR="$dir" \
+  openroad -no_init -no_splash -exit $cases/check_floorplan/perturb_floorplan.tcl
+echo "not a database" > "$dir/unreadable.odb"
+grep -v 'MAX_ROUTING_LAYER' flow/config.mk > "$dir/config_no_layer.mk"
+unchanged check_floorplan flow/config.mk "$dir/config_no_layer.mk"
+verdict='^CHECK FLOORPLAN FAIL'
+run_check_floorplan() {
+  env FLOORPLAN_ODB="$1" FLOORPLAN_CONFIG="${2:-}" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+}
+expect check_floorplan odb_missing "$verdict" '^FAIL missing input .*none\.odb' \
+  run_check_floorplan "$dir/none.odb"
+expect check_floorplan odb_unreadable "$verdict" '^FAIL cannot read .*unreadable\.odb' \
+  run_check_floorplan "$dir/unreadable.odb"
+expect check_floorplan config_no_layer "$verdict" '^FAIL MAX_ROUTING_LAYER is not set' \
+  run_check_floorplan "$results/3_place.odb" "$dir/config_no_layer.mk"
+expect check_floorplan macro_moved "$verdict" '^FAIL pin channel icm0/icm1 is [0-9.]+ um' \
+  run_check_floorplan "$dir/macro_moved.odb"
+expect check_floorplan chains_crossed "$verdict" '^FAIL chain 0: [0-9]+ flops, [1-9][0-9]* off cclk' \
+  run_check_floorplan "$dir/chains_crossed.odb"
+
+# SRAM MODELS
+dir=$work/sram_models
+mkdir -p "$dir/model_empty" "$dir/write_through_old_word"
+cp tb/models/RM_IHPSG13_*.v "$dir/model_empty/"
+: > "$dir/model_empty/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+cp tb/models/RM_IHPSG13_*.v "$dir/write_through_old_word/"
+derive sram_models sed -i -f $cases/sram_models/write_through_old_word.sed \
+  "$dir/write_through_old_word/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+unchanged sram_models tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+  "$dir/write_through_old_word/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+verdict='^SRAM MODELS FAIL'
+expect sram_models models_missing "$verdict" '^FAIL model folder .* is missing' \
+  env SRAM_CHECK_DIR="$dir/work" scripts/check_sram_models.sh "$dir/none"
+expect sram_models model_empty "$verdict" '^FAIL Icarus could not build the models' \
+  env SRAM_CHECK_DIR="$dir/work" scripts/check_sram_models.sh "$dir/model_empty"
+expect sram_models write_through_old_word "$verdict" '^FAIL project_icarus: read data differ from the kit model' \
+  env SRAM_CHECK_DIR="$dir/work" scripts/check_sram_models.sh "$dir/write_through_old_word"
+
+if [ "$missed" -eq 0 ]; then
+  echo "BAD INPUTS PASS: all $total cases fail as expected"
+  exit 0
+fi
+echo "BAD INPUTS FAIL: $missed of $total cases or derivations not as expected"
+exit 1
