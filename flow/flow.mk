@@ -13,7 +13,7 @@ REPORTS = $(BUILD)/reports/ihp-sg13g2/colesberg/base
 STAMPS = $(BUILD)/stamps
 TCL = $(COLESBERG_ROOT)/flow/colesberg
 
-.PHONY: synth floorplan place cts route finish check-place check-floorplan timing-place timing-final timing-ports cell-count layout-picture clean FORCE
+.PHONY: synth floorplan place cts route eco finish check-place check-floorplan timing-place timing-final timing-ports cell-count layout-picture clean FORCE
 .DELETE_ON_ERROR:
 
 # STAGE INPUTS
@@ -34,6 +34,9 @@ CTS_FILES = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TCL)/trunk.tcl $(TCL
   $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
 ROUTE_FILES = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(TCL)/route.tcl $(TCL)/layers.tcl \
   $(TCL)/grt_repair.tcl
+ECO_FILES = $(RESULTS)/5_3_route.odb $(RESULTS)/5_route.sdc $(TCL)/eco.tcl $(TCL)/setup.tcl $(TCL)/views/extract.tcl \
+  $(TCL)/repair.sdc \
+  $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
 FINISH_FILES = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 
 # $(1) stage, $(2) sections of the settings, $(3) a result of the stage, $(4) files
@@ -49,7 +52,9 @@ $(STAMPS)/cts.inputs: $(STAMPS)/place.done FORCE
 	@$(call stamp,cts,CTS,$(RESULTS)/4_cts.odb,$(CTS_FILES))
 $(STAMPS)/route.inputs: $(STAMPS)/cts.done FORCE
 	@$(call stamp,route,ROUTING,$(RESULTS)/5_route.odb,$(ROUTE_FILES))
-$(STAMPS)/finish.inputs: $(STAMPS)/route.done FORCE
+$(STAMPS)/eco.inputs: $(STAMPS)/route.done FORCE
+	@$(call stamp,eco,ECO,$(RESULTS)/5_4_eco.odb,$(ECO_FILES))
+$(STAMPS)/finish.inputs: $(STAMPS)/eco.done FORCE
 	@$(call stamp,finish,FINISH,$(RESULTS)/6_final.odb,$(FINISH_FILES))
 
 # STAGES
@@ -69,8 +74,22 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
 	cp $< $@
 
+# The detailed routes are kept as 5_3_route.odb, where the ECO stage starts.
 $(STAMPS)/route.done: $(STAMPS)/route.inputs
 	$(ORFS) do-route
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_route.odb
+	cp $< $@
+
+# ECO
+# Hold, slew and capacitance are repaired on the extracted routes, and the
+# changed nets are routed again. The result takes the place of 5_route.odb
+# for the finish stage. ORFS's run target hides the tool's exit status, so
+# the stage is judged by its database.
+$(STAMPS)/eco.done: $(STAMPS)/eco.inputs
+	rm -f $(RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(TCL)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $(RESULTS)/5_4_eco.odb
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $< $@
 
 # 6_final.gds, streamed beside 6_final.def so that the layer map finds its
@@ -85,6 +104,7 @@ synth: $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 cts: $(STAMPS)/cts.done
 route: $(STAMPS)/route.done
+eco: $(STAMPS)/eco.done
 finish: $(STAMPS)/finish.done
 
 # CHECKS OF THE PLACED DESIGN

@@ -1,0 +1,208 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(COLESBERG_ROOT)/flow/colesberg/setup.tcl
+load_design 5_3_route.odb 5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(COLESBERG_FLOW_SDC)
+read_sdc $::env(COLESBERG_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+
+# EXTRACTION
+# The views' extraction script runs in a session of its own on a copy of
+# the database, with the rules, cut resistances and corner scaling of the
+# sign-off extraction. Extraction in this session reorders the wires, and
+# the detailed router then stopped on 167 of them (DRT-1010).
+set cap_scale {slow 1.12 fast 0.88}
+proc extract {name} {
+  set odb $::env(OBJECTS_DIR)/eco_$name.odb
+  write_db $odb
+  foreach corner $::env(CORNERS) {
+    set spef $::env(OBJECTS_DIR)/eco_${name}_$corner.spef
+    exec env VIEWS_ODB=$odb VIEWS_SPEF=$spef VIEWS_CAP_SCALE=[dict get $::cap_scale $corner] \
+      VIEWS_TECH_LEF=$::env(TECH_LEF) \
+      VIEWS_RCX_RULES=$::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
+      $::env(OPENROAD_EXE) -no_init -no_splash -exit $::env(COLESBERG_ROOT)/flow/colesberg/views/extract.tcl \
+      > $::env(LOG_DIR)/5_4_eco_extract_${name}_$corner.log 2>@1
+    read_spef -corner $corner $spef
+  }
+}
+
+proc report_state {label} {
+  set report $::env(REPORTS_DIR)/5_4_eco_$label.rpt
+  set stream [open $report w]
+  puts $stream [format "%s: %d slew and %d capacitance violations" $label \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  close $stream
+  foreach corner $::env(CORNERS) {
+    foreach delay {max min} {
+      report_checks -scenes $corner -path_delay $delay -format slack_only >> $report
+    }
+  }
+  puts [exec cat $report]
+  report_check_types -max_slew -max_capacitance -violators > $::env(REPORTS_DIR)/5_4_eco_${label}_electrical.rpt
+  report_checks -path_delay min -group_path_count 20 -format end > $::env(REPORTS_DIR)/5_4_eco_${label}_hold.rpt
+}
+
+extract before
+report_state before
+
+# NET SIGNATURES
+# A net whose pins changed or whose cells moved loses its wires, so that
+# the detailed router routes it again; every other wire stays.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+
+# REPAIR
+remove_fillers
+set before [net_signatures]
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -max_iterations 100 -verbose
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+
+# SLEW AND CAPACITANCE
+# repair_design judges the nets that it changes on wire-load models here
+# (EST-0027), and in the first trial of this stage it left every slew miss
+# of the extract in place. It also counts the antenna diodes as fanout,
+# which sign-off does not. Each miss is mended by hand instead: where the
+# driver's own pin is over its limit, a strong buffer beside the driver
+# takes the net; where only a load pin is, a buffer beside that load takes
+# it alone. The pads' outside pins are held to their tables by sign-off and
+# are left as they are.
+set violators_report $::env(REPORTS_DIR)/5_4_eco_violators.rpt
+report_check_types -max_slew -max_capacitance -violators -no_line_splits > $violators_report
+set violators {}
+set stream [open $violators_report]
+foreach line [split [read $stream] "\n"] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> pin] && ![string match u_pad_*/pad $pin]} {
+    dict set violators $pin 1
+  }
+}
+close $stream
+
+proc pin_centre {pin} {
+  set box [[sta::sta_to_db_pin [get_pins $pin]] getBBox]
+  return [list [::colesberg::microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [::colesberg::microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+set repairs {}
+foreach pin [dict keys $violators] {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set net_name [get_full_name $net]
+  if {[dict exists $violators [get_full_name $driver]]} {
+    dict set repairs $net_name [list driver [get_full_name $driver]]
+  } elseif {![dict exists $repairs $net_name] || [lindex [dict get $repairs $net_name] 0] ne "driver"} {
+    dict lappend repairs $net_name $pin
+  }
+}
+
+set buffers 0
+dict for {net_name pins} $repairs {
+  if {[lindex $pins 0] eq "driver"} {
+    set name eco_slew_$buffers
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -location [pin_centre [lindex $pins 1]] \
+      -buffer_name $name -net_name ${name}_in
+    utl::info FLW 163 "$name takes $net_name from its driver."
+    incr buffers
+    continue
+  }
+  foreach pin $pins {
+    set name eco_slew_$buffers
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $pin] -location [pin_centre $pin] \
+      -buffer_name $name -net_name ${name}_out
+    utl::info FLW 163 "$name drives $pin alone."
+    incr buffers
+  }
+}
+utl::info FLW 164 "$buffers buffers for [dict size $violators] pins over their slew or capacitance limit."
+detailed_placement
+check_placement -verbose
+
+set after [net_signatures]
+set touched 0
+dict for {name pins} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} {
+    continue
+  }
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+utl::info FLW 160 "$touched nets lose their wires and are routed again."
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+
+# ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
+  -droute_end_iter 64 -verbose 1]
+if {[info exists ::env(OR_SEED)]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+
+# Should the detailed router still read a diagonal step into a wire
+# (DRT-1010) and stop, those nets lose their wires and it starts again.
+proc route_detailed {} {
+  for {set attempt 0} {$attempt < 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    set names {}
+    foreach {line name} [regexp -all -inline {DRT-1010\][^\n]* on net (\S+)} $text] {
+      lappend names $name
+    }
+    set names [lsort -unique $names]
+    if {![llength $names]} {
+      error $message
+    }
+    foreach name $names {
+      set wire [[[ord::get_db_block] findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    utl::info FLW 162 "Detailed routing stopped on [llength $names] wires with a diagonal step; they are routed again."
+  }
+  error "detailed routing did not start after $attempt attempts"
+}
+
+route_detailed
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
+  route_detailed
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+extract after
+report_state after
+
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
