@@ -214,7 +214,12 @@ utl::info FLW 147 "$across buffer copies for sinks across a macro, $skipped sink
 # drove 0.21 pF of routed wire that way (1.08 ns at the slow corner), and
 # its registers were clocked 1.4 ns after the rest of cclk. Each such gate
 # is moved beside the buffers that it drives, where they lie more than
-# 100 um away.
+# 100 um away, and a sg13g2_buf_16 beside it drives them. Without that
+# buffer the gate still took 1.36 ns in the next run, since the tree root
+# had a copy across a macro (see above) and the gate drove both.
+# The copies above leave the estimated parasitics stale (EST-0104 at the
+# first insert_buffer), so they are estimated again first.
+estimate_parasitics -placement
 set moved 0
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
@@ -252,8 +257,13 @@ foreach inst [$block getInsts] {
   lassign [free_spot $centre_x $centre_y] x y
   $inst setLocation [::colesberg::dbu $x] [::colesberg::dbu $y]
   $inst setPlacementStatus PLACED
-  utl::info FLW 148 [format "%s moved from (%.0f, %.0f) to (%.0f, %.0f) um, beside the root of %s." \
-    [$inst getName] [::colesberg::microns $old_x] [::colesberg::microns $old_y] $x $y [$net getName]]
+  set root_name "[$inst getName]_root"
+  lassign [free_spot $x $y] root_x root_y
+  insert_buffer -buffer_cell sg13g2_buf_16 -net [get_nets [$net getName]] -location [list $root_x $root_y] \
+    -buffer_name $root_name -net_name ${root_name}_in
+  set_dont_touch [get_cells $root_name]
+  utl::info FLW 148 [format "%s moved from (%.0f, %.0f) to (%.0f, %.0f) um, beside the root of %s, with %s after it." \
+    [$inst getName] [::colesberg::microns $old_x] [::colesberg::microns $old_y] $x $y [$net getName] $root_name]
   incr moved
 }
 utl::info FLW 149 "$moved clock gates moved to the roots of their branches."
