@@ -611,10 +611,41 @@ against about 6.5 ns of path. The MISO register therefore sits beside its pad on
 branch of the ``spi_sclk`` tree. The inputs have the same 7 ns less the setup time, with the
 clock tree delay on their side.
 
-The output pads' Liberty rates them for 2.1 to 9.7 pF, below the board's 10 pF, but their tables
-reach 15 pF (16 mA) and 30 pF (30 mA). The outside pad pins are listed for sign-off as macro pins
-with that reason and held to the tables' range. Every input is modelled as driven by
+The output pads' Liberty rates them for 2.1 to 9.7 pF, below the board's loads of 10 pF (egress
+bus and ``egr_clk``) and 8 pF (``spi_miso`` and ``irq_n``), but their tables reach 10 pF
+(tri-state), 15 pF (16 mA) and 30 pF (30 mA). The outside pad pins are listed for sign-off as
+macro pins with that reason and held to the tables' range. Every input is modelled as driven by
 ``sg13g2_buf_4``.
+
+Margins
+-------
+
+The margins below are the smallest slacks of each port group in functional mode, on sign-off's
+extraction of run ``2026-12-24_signoff_dev`` (setup at the slow corner, hold at the corner
+named). Each port keeps that margin, and the rest of its budget goes to the pads, the clock
+insertion, the wire to the register and, on the egress and ingress buses, the delay cells
+added for hold.
+
+===========================  ===========  ==============  =========================================
+Port group                   Setup        Hold            Where the rest of the budget goes
+===========================  ===========  ==============  =========================================
+Ingress bus (``ing_data``)   +1.753 ns    +0.582 ns slow  input pad, hold delay cells, LCLK insertion
+Egress bus (``egr_data``)    +0.473 ns    +0.179 ns fast  data delay cells for hold, output pad into
+                                                          10 pF against ``egr_clk``'s pad
+``egr_fp``                   +1.998 ns    +0.227 ns fast  as the egress bus
+``spi_miso`` (8 pF)          +0.661 ns    none binding    ``spi_sclk`` pad and tree, falling-edge
+                                                          launch, output pad into 8 pF
+``irq_n`` (8 pF)             +1.168 ns    none binding    CCLK insertion, output pad into 8 pF
+                                                          (``set_max_delay`` 9.6 ns)
+``spi_mosi``                 +3.687 ns    none binding    input pad and the ``spi_sclk`` tree
+``spi_cs_n``                 +3.352 ns    +0.434 ns fast  input pad, reset distribution of the SPI
+                                                          slave
+===========================  ===========  ==============  =========================================
+
+At 10 pF the clean-checkout run had ``spi_miso`` at +0.318 ns and ``irq_n`` at +0.718 ns; the
+8 pF of the board gives them 0.34 ns and 0.45 ns more. The egress setup margin is the
+thinnest, because the data delay cells that hold needs at the fast corner cost about twice as
+much at the slow one.
 
 Floorplan
 =========

@@ -103,3 +103,39 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - 0 (863 rules and density), LVS 28 of 28
      - 32,740 cells, 0.679 mm2; die 10.08 mm2
+   * - ``2026-12-24_rtl_register_merge``
+     - 6d5944a
+     - synthesis, rtl check only
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 5633 flops (24 more, none merged)
+   * - ``2026-12-24_eco_stage``
+     - 0646a3b
+     - ECO trials on the clean-checkout database, then the dev flow
+     - +0.66 (ECO report)
+     - 0
+     - -0.29 before, +0.05 after the ECO (ECO report)
+     - 0
+     - 0 (router)
+     - 9 hold and 16 slew buffers
+   * - ``2026-12-24_signoff_dev``
+     - 0646a3b (working tree)
+     - GDS, full sign-off and own checks, not a clean checkout
+     - +0.473 (egress)
+     - 0
+     - met
+     - 0
+     - 0, LVS 28 of 28
+     - port skew 1.345 ns open
+   * - ``2026-12-24_signoff_release``
+     - beee270
+     - ``make signoff`` from a clean checkout; DRC not finished at writing
+     - +0.476
+     - 0
+     - +0.041 (fast)
+     - 0
+     - DRC not finished, LVS 28 of 28
+     - open: clock-pin slew, fanout, antenna
