@@ -4,9 +4,15 @@ Release run
 Run: ``make signoff JOBS=8 SIGNOFF_RECORD=--record`` in a clean clone of commit beee270, with
 an empty build folder and an empty HOME, on 8 cores. It went through synthesis, floorplan,
 placement, the tree, global and detailed routing, the ECO stage, finish, seal ring and fill,
-and then the signoff run. The figures below were read from its log while its DRC was still
-running, so the own checks, the views, the pin map and ``runs/signoff.csv`` of this run are not
-part of this record.
+and then the signoff run. The figures below were read from its log once the signoff run had
+ended; its own checks, views and pin map were still running, so they, and the
+``runs/signoff.csv`` that it records, are not part of this record.
+
+::
+
+    SIGNOFF FAIL colesberg (not signed off): 23 passed; failed: rtl, antenna, slack;
+    open: clocks, electrical; not applicable: lock, frozen, rebuilt, levels, faults, record
+    PASS  drc          3 of 3 items passed, 2817 s
 
 Results
 -------
@@ -46,6 +52,7 @@ clock-pin slew, typical               met                     188.45 ps, one pin
 fanout over 8                         0                       2 clock roots (16)
 antenna nets over                     0                       1 (ratio 240.01)
 rtl registers not proved              2438 of 5556            0
+DRC                                   0                       passed (3 of 3)
 LVS                                   28 of 28                28 of 28
 ====================================  ======================  ======================
 
@@ -62,4 +69,4 @@ What is left
   split of such roots after the tree, before routing.
 - Antenna: one reset net after the ECO stage, which repairs antennas on the router's own check
   for up to three rounds. The release run's ECO log was not read for this record.
-- DRC of this run had not finished when the record was written.
+- lock reads not applicable in a clone outside the project folder.

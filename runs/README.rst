@@ -132,10 +132,10 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - port skew 1.345 ns open
    * - ``2026-12-24_signoff_release``
      - beee270
-     - ``make signoff`` from a clean checkout; DRC not finished at writing
+     - ``make signoff`` from a clean checkout, SIGNOFF FAIL (stale rows, antenna)
      - +0.476
      - 0
      - +0.041 (fast)
      - 0
-     - DRC not finished, LVS 28 of 28
+     - passed, LVS 28 of 28
      - open: clock-pin slew, fanout, antenna

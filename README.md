@@ -18,12 +18,11 @@ empty build folder and HOME (the release run, `runs/2026-12-24_signoff_release.r
 rebuilt the chip through the ECO stage to a sealed and filled GDS. Setup and hold are met in
 both modes at every corner, the RTL match passes (every register proved but one point on
 random runs), LVS passes, and so do bench, mutants (30 of 30), gate-level simulation,
-equivalence, crossings, power and IR drop. Open, each with its figure in `tb/pending`: one
+equivalence, crossings, power, IR drop and DRC. Open, each with its figure in `tb/pending`: one
 register's clock-pin slew at the typical corner (188 ps against 150), two clock-tree roots
 with a fanout of 16 (at most 8) and one net over the antenna ratio (240 against 200). That
 run also failed its rtl and slack rows, because they were still listed as open when it
-started and both passed; they are no longer listed. DRC of the release run had not finished
-when this was written.
+started and both passed; they are no longer listed.
 
 ## Targets and measured results
 
@@ -50,7 +49,7 @@ view.
 | Core utilization | 52% | 52.2% routed (`2026-12-24_signoff_clean_checkout`) | met |
 | Static IR drop | 3% per rail | ir check passed in the release run; VDD 0.443%, VSS 0.366% in `2026-12-24_signoff_clean_checkout` | met |
 | Scan | at least 8 chains | 16 chains, every chain flushed on the routed netlist (`2026-12-24_signoff_dev`) | met |
-| DRC / LVS | clean | LVS 28 of 28 (release run); DRC 0 in `2026-12-24_signoff_clean_checkout`, not finished in the release run | LVS met, DRC see run |
+| DRC / LVS | clean | DRC passed (3 of 3 items), LVS 28 of 28 | met |
 | Die | fixed outline | 2584.8 x 3900 um (10.08 mm2), core 1804.8 x 3118.5 um | frozen |
 
 The workload's power at the typical corner was 171 mW in `2026-12-24_signoff_clean_checkout`
