@@ -207,6 +207,146 @@ foreach net [$block getNets] {
 }
 utl::info FLW 147 "$across buffer copies for sinks across a macro, $skipped sinks left where the parent is full."
 
+# SINKS FAR FROM THEIR BUFFER
+# The tree builder can leave a register on a leaf net far from its buffer.
+# In the release run u_cm_read.ecm_response[58] sat 708 um from its level-6
+# buffer, and its clock pin slewed 188 ps at the typical corner (at most
+# 150 ps); every sink up to 446 um away met the limit. A register whose
+# clock pin lies more than 500 um from its buffer gets a copy of that
+# buffer beside it, on the same parent net, as long as the parent stays
+# within the fanout limit. Clock gates, buffers and macros stay where the
+# tree builder put them.
+set far_limit 500.0
+set far_moved 0
+set far_left 0
+foreach net [$block getNets] {
+  set driver [driver_of $net]
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set driver_x [::colesberg::microns $driver_x]
+  set driver_y [::colesberg::microns $driver_y]
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst eq $driver || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  set parent [[$driver findITerm A] getNet]
+  foreach iterm $far {
+    set inst [$iterm getInst]
+    lassign [pin_location $iterm] x y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {[fanout $parent] >= 8} {
+      utl::warn FLW 165 [format "%s is %.0f um from %s, whose parent is full; left there." \
+        [$inst getName] $distance [$driver getName]]
+      incr far_left
+      continue
+    }
+    set name "[$driver getName]_near_$far_moved"
+    $iterm disconnect
+    lassign [free_spot $x $y] copy_x copy_y
+    leaf_copy $driver $name $copy_x $copy_y $iterm
+    utl::info FLW 166 [format "%s was %.0f um from %s; it now has %s beside it." \
+      [$inst getName] $distance [$driver getName] $name]
+    incr far_moved
+  }
+}
+utl::info FLW 167 "$far_moved buffer copies for sinks more than $far_limit um from their buffer, $far_left left where the parent is full."
+
+# FANOUT OF THE TREE
+# Liberty's fanout limit of 8 holds for clock nets too, antenna diodes
+# aside. The tree builder gave the roots of the two CM write-data gates'
+# branches 16 buffers each in the release run. A clock buffer with more
+# than 8 loads has its loads split into groups of at most 8 by halving
+# along the wider side of their spread; the first group keeps the buffer,
+# each other group gets a copy of it on the same parent net, and each
+# buffer stands at the centre of its group. The tree keeps its depth.
+proc load_groups {iterms} {
+  if {[llength $iterms] <= 8} {
+    return [list $iterms]
+  }
+  set points {}
+  foreach iterm $iterms {
+    lappend points [concat [list $iterm] [pin_location $iterm]]
+  }
+  set xs [lmap point $points {lindex $point 1}]
+  set ys [lmap point $points {lindex $point 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                  [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lmap point [lsort -real -index $axis $points] {lindex $point 0}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+                 [load_groups [lrange $sorted $half end]]]
+}
+
+proc group_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [pin_location $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+set split_nets 0
+set split_left 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {$inst ne $driver && ![string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set groups [load_groups $loads]
+  set parent [[$driver findITerm A] getNet]
+  if {![string match sg13g2_buf* [[$driver getMaster] getName]] ||
+      [fanout $parent] + [llength $groups] - 1 > 8} {
+    utl::warn FLW 168 "[$net getName] drives [llength $loads] loads from [$driver getName], which cannot be copied; left as it is."
+    incr split_left
+    continue
+  }
+  lassign [free_spot {*}[group_centre [lindex $groups 0]]] x y
+  $driver setLocation [::colesberg::dbu $x] [::colesberg::dbu $y]
+  $driver setPlacementStatus PLACED
+  set index 0
+  foreach group [lrange $groups 1 end] {
+    set name "[$driver getName]_split_$index"
+    foreach iterm $group {
+      $iterm disconnect
+    }
+    lassign [free_spot {*}[group_centre $group]] x y
+    leaf_copy $driver $name $x $y [lindex $group 0]
+    set copy_net [$block findNet ${name}_out]
+    foreach iterm [lrange $group 1 end] {
+      $iterm connect $copy_net
+    }
+    incr index
+  }
+  utl::info FLW 169 "[$net getName]: [llength $loads] loads split over [$driver getName] and $index copies of it."
+  incr split_nets
+}
+utl::info FLW 170 "$split_nets clock nets split to at most 8 loads, $split_left left over the limit."
+
 # GATED BRANCH ROOTS
 # A clock gate whose branch has a tree of its own stays where the placer
 # put it, beside its enable logic, and drives the root of that tree from

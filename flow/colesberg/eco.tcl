@@ -191,9 +191,16 @@ proc route_detailed {} {
   error "detailed routing did not start after $attempt attempts"
 }
 
+# ANTENNAS
+# Each round of repair routes the repaired nets again, and the new routes
+# can break the rule on other nets: in the release run three rounds went
+# from 10 nets to 1, 2 and 1, and the last, net19390 at ratio 240 against
+# 200, stayed. Up to six rounds are run, and each repairs every net within
+# 20% of its limit, so that a net close to it is not left to the next
+# round's routes.
 route_detailed
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin 20
   route_detailed
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
