@@ -139,3 +139,12 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed, LVS 28 of 28
      - open: clock-pin slew, fanout, antenna
+   * - ``2026-12-24_tree_fanout_far_sinks``
+     - 76523a9
+     - tree stage and ECO stage trials on the release run's placement and routes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 clock nets over 8 loads; 0 antenna nets (OpenROAD)
