@@ -148,3 +148,12 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - n/a
      - n/a
      - 0 clock nets over 8 loads; 0 antenna nets (OpenROAD)
+   * - ``2026-12-24_signoff_release_1_0``
+     - 76523a9
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS, own checks, views and pin map passed
+     - +0.564
+     - 0
+     - +0.050 (fast)
+     - 0
+     - passed (863 rules), LVS 28 of 28
+     - 32,892 cells, 0.684 mm2, 52.3%; die 10.08 mm2
