@@ -11,9 +11,8 @@ registers and bus timing are specified in the Colesberg-TST interface document, 
 pins in the Colesberg-TST pad-to-package map, and the function in the Colesberg-TST
 specification.
 
-Measured figures name the run that made them. Unless stated otherwise they come from run
-``2026-12-24_signoff_clean_checkout``, a ``make signoff`` from a clean checkout of the frozen
-RTL, and they must be taken again from the release run.
+Measured figures come from run ``2026-12-24_signoff_release_1_0``, the ``make signoff`` of
+release 1.0 (commit 76523a9) from a clean checkout, which read SIGNOFF PASS.
 
 Supplies
 ========
@@ -44,10 +43,9 @@ not a frequency offset. The constraints reserve 3% of each period for setup and 
 as clock uncertainty, and the board's jitter must fit in it. All three input clocks are treated
 as asynchronous to each other.
 
-The LCLK tree reaches every ``lclk`` register 2.954 ns after the pad at the slow corner, with
-0.451 ns of skew (0.191 ns at the fast corner), against the specification's 3.5 ns and 0.6 ns
-(run ``2026-12-24_signoff_clean_checkout``, measured by ``scripts/lclk_tree.tcl`` on sign-off's
-extraction).
+The LCLK tree reaches every ``lclk`` register at most 2.953 ns after the pad at the slow
+corner, with 0.531 ns of skew (0.247 ns at the fast corner), against the specification's
+3.5 ns and 0.6 ns, as measured by ``scripts/lclk_tree.tcl`` on sign-off's extraction.
 
 Power-up and reset
 ==================
@@ -85,32 +83,32 @@ on the rising edge of ``lclk`` and meet a receiver that samples on the next risi
 ``ing_fp`` by up to 29 LCLK cycles at the built FIFO depth of 64 (specification, section
 Alignment FIFO and skew window).
 
-The margins below were measured in functional mode at every corner, in run
-``2026-12-24_signoff_clean_checkout``, on sign-off's extraction with 5% OCV. The worst corner
-is given.
+The margins below were measured in functional mode at every corner, on sign-off's layout and
+extraction with 5% OCV, one corner to a session. The worst corner is given.
 
 ==========================  ===========================  =========  =====================
 Path                        Requirement                  Margin     Corner, pin
 ==========================  ===========================  =========  =====================
-Ingress setup               valid 5.8 ns after ``lclk``  +2.314 ns  slow, ``ing_data[12]``
-Ingress hold                held 1.0 ns after ``lclk``   +0.459 ns  slow, ``ing_data[17]``
-Egress setup                5.1 ns before ``egr_clk``    +0.575 ns  slow, ``egr_data[21]``
-Egress hold                 1.0 ns after ``egr_clk``     +0.149 ns  fast, ``egr_data[7]``
-``spi_mosi`` setup          valid 40 ns after the        +5.818 ns  slow
+Ingress setup               valid 5.8 ns after ``lclk``  +1.561 ns  slow, ``ing_data[10]``
+Ingress hold                held 1.0 ns after ``lclk``   +0.630 ns  slow, ``ing_data[22]``
+Egress setup                5.1 ns before ``egr_clk``    +0.564 ns  slow, ``egr_data[21]``
+Egress hold                 1.0 ns after ``egr_clk``     +0.177 ns  fast, ``egr_data[8]``
+``egr_fp`` setup and hold   as the egress data           +2.040 ns  slow (hold +0.216 ns,
+                                                                    fast)
+``spi_mosi`` setup          valid 40 ns after the        +3.557 ns  slow
                             falling edge
-``spi_cs_n`` to the shift   valid 40 ns after the        +4.214 ns  slow
+``spi_cs_n`` to the shift   valid 40 ns after the        +3.404 ns  slow
 logic                       falling edge
-``spi_cs_n`` hold           held 0 ns                    +0.309 ns  fast
-``spi_miso`` setup          40 ns before the rising      +0.318 ns  slow
+``spi_cs_n`` hold           held 0 ns                    +0.416 ns  fast
+``spi_miso`` setup          40 ns before the rising      +0.661 ns  slow, 8 pF
                             edge at the master
-``irq_n``                   9.6 ns from its register     +0.718 ns  slow
+``irq_n``                   9.6 ns from its register     +1.132 ns  slow, 8 pF
 ==========================  ===========================  =========  =====================
 
 The hold margins of both buses are small, and the card must not eat them. On the egress side
 the margin is taken at the chip's pins, so an ``egr_clk`` trace that is longer than the data
 traces reduces the receiver's hold by the difference. On the ingress side the 1.0 ns minimum is
-fixed while the chip's own delay grows at the slow corner. ``spi_miso`` and ``irq_n`` were
-measured into 10 pF in that run, and the constraints now assume 8 pF on both.
+fixed while the chip's own delay grows at the slow corner.
 
 Board loads
 ===========
@@ -164,21 +162,20 @@ three clock pads run at 25 MHz (40 ns) during shift, each clocking only its own 
 ========  ============  =============================  =============================  ========
 Chains    Clock         Scan inputs                    Scan outputs                   Length
 ========  ============  =============================  =============================  ========
-0 to 9    ``cclk``      ``ing_data[0]`` to ``[9]``     ``egr_data[0]`` to ``[9]``     270, 271
-10 to 14  ``lclk``      ``ing_data[10]`` to ``[14]``   ``egr_data[10]`` to ``[14]``   566, 567
+0 to 9    ``cclk``      ``ing_data[0]`` to ``[9]``     ``egr_data[0]`` to ``[9]``     271, 272
+10 to 14  ``lclk``      ``ing_data[10]`` to ``[14]``   ``egr_data[10]`` to ``[14]``   568, 569
 15        ``spi_sclk``  ``ing_data[15]``               ``egr_data[15]``               71
 ========  ============  =============================  =============================  ========
 
-The chain lengths are those of run ``2026-12-24_signoff_clean_checkout``, in which
-``scripts/scan_shift.sh`` flushed a pattern through every chain of the routed netlist. The MISO
-register, clocked on the falling edge, is in no chain. A full load takes 567 shifts (22.7 us).
+The chain lengths are those of the release 1.0 layout, in which ``scripts/scan_shift.sh``
+flushed a pattern through every chain of the routed netlist. The MISO register, clocked on the
+falling edge, is in no chain. A full load takes 569 shifts (22.8 us).
 The flow writes the order of each chain to ``3_scan_chains.txt`` among its reports.
 
 The tester drives the scan inputs at most 10 ns after the rising edge of the chain's clock and
 samples the scan outputs with 10 ns of setup, as the shift constraints assume. In shift mode
-the setup margin was +0.639 ns and the hold margin -0.171 ns (``spi_mosi`` into the SPI shift
-register at the fast corner, with the tester's input taken as changing at the clock edge), in
-run ``2026-12-24_signoff_clean_checkout``.
+the setup margin is +0.577 ns (``rst_n`` recovery at the slow corner) and the hold margin
++0.050 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
 
 No test patterns are delivered. Capture with ``test_mode`` high has no timed mode of its own,
 and in capture the open clock gates rewrite every FIFO entry, so FIFO contents are lost.
@@ -187,13 +184,13 @@ Power
 =====
 
 On the bench's workload (full load on all four ports with multicast and a page swap), the chip
-draws 171.2 mW at the typical corner: 77.1 mW in the pads, 48.6 mW in the SRAMs and 22.5 mW in
-the clock trees (run ``2026-12-24_signoff_clean_checkout``). The activity comes from a
+draws an estimated 171.7 mW at the typical corner: 77.1 mW in the pads, 48.6 mW in the SRAMs
+and 23.0 mW in the clock trees. The activity comes from a
 simulation without cell delays, so glitch power is left out. The SRAM share rests on the kit's
 SRAM Liberty at the typical corner.
 
-The static drop on the same workload is 0.443% (5.31 mV) on VDD and 0.366% (4.39 mV) on VSS,
-against the specification's 3% (same run). The analysis takes ideal supplies at the four VDD and
+The static drop on the same workload is 0.436% (5.23 mV) on VDD and 0.389% (4.66 mV) on VSS,
+against the specification's 3%. The analysis takes ideal supplies at the four VDD and
 four VSS pads and leaves out the pads' own current, and IOVDD and IOVSS are not analysed.
 
 Hand-off views
@@ -221,30 +218,25 @@ File                                   Contents
 =====================================  ==========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
-pad-to-package map is generated from the same database by ``scripts/pinmap.py``. The views have
-not yet been built from a signed-off database.
+pad-to-package map is generated from the same database by ``scripts/pinmap.py``. The views and the map of
+release 1.0 were built from the database of run ``2026-12-24_signoff_release_1_0``, and the
+views check read all 11 files back. Each Liberty model is written in a session that loads
+only its own corner.
 
 What is signed off
 ==================
 
-Colesberg-TST is not signed off. Run ``2026-12-24_signoff_clean_checkout`` rebuilt the chip
-from a clean checkout and passed 23 of sign-off's checks, among them DRC (0 violations of 863
-rules and density), LVS, gate-level simulation, equivalence of the final and the synthesized
-netlists, clock-domain crossings, power and static drop, and the project's own checks (scan
-shift, four-state reset, LCLK tree, targets). Setup is met in both modes at every corner
-(+0.318 ns in functional mode, +0.639 ns in shift mode).
+Release 1.0 (commit 76523a9) is signed off. Run ``2026-12-24_signoff_release_1_0`` rebuilt the
+chip from a clean checkout and read SIGNOFF PASS, with 28 checks passed, among them DRC (863
+rules and density), LVS, antenna, gate-level simulation, the RTL match, equivalence of the final
+and the synthesized netlists, clock-domain crossings, clocks, electrical limits, power and static
+drop. The project's own checks (scan shift, four-state reset, LCLK tree, targets), the views
+check and the pin map passed in the same run. Setup is met in both modes at every corner
+(+0.564 ns in functional mode, +0.577 ns in shift mode), and hold by at least +0.050 ns.
 
-These items were open in that run:
-
-- Hold: -0.131 ns (functional, slow), -0.002 ns (functional, fast) and -0.171 ns (shift,
-  fast), on at most 4 endpoints in any mode and corner.
-- Port-register skew in shift mode: 1.506 ns against 1.2 ns, on one ``cclk`` register at the
-  end of a scan chain.
-- Slew on 7 pins at the slow corner (worst 2.715 ns against 2.507 ns), and the ``spi_miso`` pad
-  pin at 10.35 pF against 10 pF. That run still loaded ``spi_miso`` with 10 pF.
-- The routing top layer, which counts the 78 signal ports on the TopMetal2 bond pads. No signal
-  wire leaves Metal5.
-- The match of the final netlist's registers to the RTL, whose cause was not found.
+A stricter copy of the kit's antenna deck, which credits no driver's diffusion, marks three nets
+that end on gates inside SRAM ``eb2`` at ratios of 216.0, 209.0 and 207.8 against 200. Sign-off
+does not see those gates, and the nets were not repaired.
 
 Sign-off also leaves these out, as its notes on that run say:
 

@@ -10,50 +10,62 @@ sent out on four egress buses with a forwarded clock. The chip is one flat IHP S
 
 ![Routed chip](runs/layout.png)
 
-**Status: not signed off.** The RTL is frozen at commit bb5808d: later RTL changes need a
-reason from a report, a review or a failing test. The die is 2584.8 x 3900 um
-(10,080,720 um2, 10.08 mm2), with a core of 1804.8 x 3118.5 um set for 52% routed
-utilization. The latest full `make signoff`, from a clean checkout of commit beee270 with an
-empty build folder and HOME (the release run, `runs/2026-12-24_signoff_release.rst`),
-rebuilt the chip through the ECO stage to a sealed and filled GDS. Setup and hold are met in
-both modes at every corner, the RTL match passes (every register proved but one point on
-random runs), LVS passes, and so do bench, mutants (30 of 30), gate-level simulation,
-equivalence, crossings, power, IR drop and DRC. Open, each with its figure in `tb/pending`: one
-register's clock-pin slew at the typical corner (188 ps against 150), two clock-tree roots
-with a fanout of 16 (at most 8) and one net over the antenna ratio (240 against 200). That
-run also failed its rtl and slack rows, because they were still listed as open when it
-started and both passed; they are no longer listed.
+**Status: signed off.** Release 1.0 is commit 76523a9. One `make signoff` from a clean
+checkout of that commit, with an empty build folder and HOME (run
+`2026-12-24_signoff_release_1_0`, record in `runs/`), rebuilt the chip through the ECO stage
+to a sealed and filled GDS and read **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt,
+levels, faults and record not applicable in that clone). The project's own checks, the
+hand-off views and the pin map passed in the same run, and `tb/pending` is empty. The RTL is
+frozen at commit bb5808d. The die is 2584.8 x 3900 um (10.08 mm2), with a core of
+1804.8 x 3118.5 um at 52.3% routed utilization.
 
 ## Targets and measured results
 
-Figures come from the bench at commit bb5808d and from the release run (clean checkout of
-commit beee270, `runs/2026-12-24_signoff_release.rst`) unless a row names another run. SRAM
-timing rests on the kit's Liberty at each corner; the fast corner uses the kit's -55 C SRAM
-view.
+Figures come from the release 1.0 run (clean checkout of commit 76523a9,
+`runs/2026-12-24_signoff_release_1_0.rst`) and, for the function, from its bench. SRAM timing
+rests on the kit's Liberty at each corner; the fast corner uses the kit's -55 C SRAM view.
+Port margins were read on that run's layout and extraction by an own STA script.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput, VT1.5 each way | 1344 | 1344 delivered, every byte checked (bench workload) | met |
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles in every frame (bench, ALIGN_DEPTH 64) | met |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.476 ns (func, egr_data[21]), +0.579 ns (shift) | met |
-| Hold | every corner, both modes | +0.213 ns slow, +0.101 ns typical, +0.041 ns fast (SRAM address pins) | met |
-| Ingress input delay | 5.8 ns max, 1.0 ns min | setup +1.753 ns, hold +0.582 ns (`2026-12-24_signoff_dev`) | met |
-| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | setup +0.476 ns, hold +0.179 ns fast (hold from `2026-12-24_signoff_dev`) | met |
-| SPI and interrupt outputs | 40 ns, 8 pF | spi_miso +0.661 ns, irq_n +1.168 ns (`2026-12-24_signoff_dev`) | met |
-| Clock-pin slew | at most 150 ps at typical | 188.45 ps on one register of 5632 | open |
-| Port-register skew | at most 1.2 ns | met in both modes | met |
-| Fanout | at most 8 | 16 on two clock-tree roots (CM write-data gates) | open |
-| Antenna | ratio at most 200 | 240.01 on one net (net19390, Metal3) | open |
-| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | own check `scripts/lclk_tree.tcl` of the release run had not run when this was written; 2.954 and 0.451 ns in `2026-12-24_signoff_clean_checkout` | see run |
-| Core utilization | 52% | 52.2% routed (`2026-12-24_signoff_clean_checkout`) | met |
-| Static IR drop | 3% per rail | ir check passed in the release run; VDD 0.443%, VSS 0.366% in `2026-12-24_signoff_clean_checkout` | met |
-| Scan | at least 8 chains | 16 chains, every chain flushed on the routed netlist (`2026-12-24_signoff_dev`) | met |
-| DRC / LVS | clean | DRC passed (3 of 3 items), LVS 28 of 28 | met |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.564 ns (func, egr_data[21]), +0.577 ns (shift) | met |
+| Hold | every corner, both modes | +0.265 ns slow, +0.143 ns typical, +0.050 ns fast (SRAM address pin) | met |
+| Ingress input delay | 5.8 ns max, 1.0 ns min | setup +1.561 ns, hold +0.630 ns | met |
+| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | setup +0.564 ns, hold +0.177 ns (fast) | met |
+| SPI and interrupt outputs | 40 ns, 8 pF | spi_miso +0.661 ns, irq_n +1.132 ns | met |
+| Clock-pin slew | at most 150 ps at typical | 75.1 ps worst of 5632 pins | met |
+| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (shift) | 0.237 ns lclk (func), 0.803 ns cclk (shift) | met |
+| Fanout | at most 8 | 6 worst | met |
+| Antenna | ratio at most 200 | no net over (sign-off); 3 SRAM-input nets at 208 to 216 under a stricter deck, see below | met |
+| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 2.953 ns and 0.531 ns at slow (`scripts/lclk_tree.tcl`) | met |
+| Core utilization | 52% | 52.3% routed | met |
+| Static IR drop | 3% per rail | VDD 0.436%, VSS 0.389% | met |
+| Power, workload, typical | reported | 171.7 mW (77.1 mW pads, 48.6 mW SRAMs, 23.0 mW clock) | estimate |
+| Scan | at least 8 chains | 16 chains, every chain flushed on the routed netlist | met |
+| DRC / LVS | clean | DRC passed (863 rules and density), LVS 28 of 28 | met |
 | Die | fixed outline | 2584.8 x 3900 um (10.08 mm2), core 1804.8 x 3118.5 um | frozen |
 
-The workload's power at the typical corner was 171 mW in `2026-12-24_signoff_clean_checkout`
-(77 mW in the pads, 49 mW in the SRAMs).
+The power figure is an estimate: its activity comes from a simulation without cell delays,
+so glitch power is left out.
+
+## Release 1.0
+
+- Commit 76523a9, run `2026-12-24_signoff_release_1_0`: SIGNOFF PASS from a clean checkout.
+  Later commits change only records and documents.
+- Closed: function (bench, 30 of 30 mutants, gate-level simulation, RTL match, equivalence),
+  timing in both modes at every corner, clocks, electrical limits, antenna, DRC, LVS, IR drop,
+  power, the specification's goals, and the own checks.
+- Open, and not in `tb/pending` because sign-off does not judge them: a stricter copy of the
+  kit's antenna deck, which credits no driver's diffusion, marks three nets into SRAM `eb2`
+  at ratios 216.0, 209.0 and 207.8 against 200; capture with `test_mode` high has no timed
+  mode and no patterns are delivered; one of 20,580 RTL compare points rests on random cycles.
+- Sign-off reads the SRAMs, pads, corner and filler cells and bond pads as black boxes in DRC
+  and LVS, and its extraction is nominal with 1.12 and 0.88 capacitance scaling at the slow
+  and fast corners.
+- Hand-off views (`make views`) and `doc/pinmap.rst` were built from this run's database.
 
 ## Using the repository
 
