@@ -55,6 +55,15 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# CLOCKS, SCAN CAPTURE
+# Optional until the capture mode is added, then binding.
+[[timing.clock]]
+name = "*"
+modes = ["capture"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+optional = true
+
 # INGRESS BUS
 [[timing.port]]
 name = ["ing_data*", "ing_fp"]
@@ -90,17 +99,26 @@ input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 against = "pin"
 
-# BOARD DRIVERS AND LOADS
+# TESTER, SCAN CAPTURE
+# The tester changes its inputs at least 1 ns after the capture edge, as the
+# line bus does, and samples outputs 10 ns before the next edge.
+[[timing.port]]
+name = "*"
+modes = ["capture"]
+input_ns = [1.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+optional = true
+
+# BOARD DRIVERS AND LOADS, IN EVERY MODE
 # The 10 pF load is the egress bus's. The SPI and interrupt outputs drive one
 # host pin and a short trace on the same card.
 [[timing.port]]
 name = ["spi_miso", "irq_n"]
-modes = ["func", "shift"]
 load_ff = 8000.0
 
 [[timing.port]]
 name = "*"
-modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
 load_ff = 10000.0
 
