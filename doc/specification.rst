@@ -796,6 +796,16 @@ of another clock. The ingress input registers take ``ing_data`` AND NOT ``scan_e
 scan shifts no pad, timed against its chain's clock, reaches an ``lclk`` register through a
 deselected functional input. In capture mode the input registers see the pads unchanged.
 
+Capture is timed as a mode of its own, with ``test_mode`` high, ``scan_en`` low and all three
+clocks at 40 ns. The tester changes its inputs between 1 ns and 10 ns after a clock edge and
+samples the outputs 10 ns before the next edge. The bus inputs are timed against ``lclk``,
+because with ``scan_en`` low they reach only the ``lclk`` input registers. ``spi_mosi`` and
+``spi_cs_n`` are timed against ``spi_sclk``, and each egress pin against the clock of the chain
+whose end it carries, as in shift. The tester pulses one clock domain per capture and never both
+sides of a crossing, which keeps every crossing out of a single capture. ``rst_n`` drives every
+asynchronous reset directly in this mode and must be held inactive through a capture. We have no
+ATPG tool, and no capture patterns are delivered.
+
 Test plan
 =========
 

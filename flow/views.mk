@@ -25,7 +25,7 @@ views-lef: $(VIEWS)/$(VIEW_TOP).lef
 views-lib: $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_TOP)_$(corner).lib)
 views-netlist: $(VIEWS)/$(VIEW_TOP).v $(VIEWS)/$(VIEW_TOP).pg.v
 views-spef: $(foreach corner,$(SPEF_CORNERS),$(VIEWS)/$(VIEW_TOP)_$(corner).spef)
-views-sdc: $(VIEWS)/$(VIEW_TOP)_func.sdc $(VIEWS)/$(VIEW_TOP)_shift.sdc
+views-sdc: $(VIEWS)/$(VIEW_TOP)_func.sdc $(VIEWS)/$(VIEW_TOP)_shift.sdc $(VIEWS)/$(VIEW_TOP)_capture.sdc
 
 views-check:
 	cd $(COLESBERG_ROOT) && python3 scripts/check_views.py $(VIEWS)

@@ -11,7 +11,7 @@ SRAM_INSTANCES = 12
 PAD_INSTANCES = 96
 LIBERTY_CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 SPEF_CORNERS = ["slow_1p08V_125C", "fast_1p32V_m40C"]
-MODES = ["func", "shift"]
+MODES = ["func", "shift", "capture"]
 
 
 class ViewFault(Exception):

@@ -1,5 +1,5 @@
 # INPUTS
-# LCLK_TREE_ODB, LCLK_TREE_SDC, LCLK_TREE_SHIFT_SDC and LCLK_TREE_SPEF may
+# LCLK_TREE_ODB, LCLK_TREE_SDC, LCLK_TREE_SHIFT_SDC, LCLK_TREE_CAPTURE_SDC and LCLK_TREE_SPEF may
 # name other inputs; paths count from the project root. A SPEF path may hold
 # the word CORNER, which is replaced by the corner's full name
 # (slow_1p08V_125C or fast_1p32V_m40C), as the sign-off run names its
@@ -13,7 +13,8 @@ proc input {name default} {
 set odb [input LCLK_TREE_ODB build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb]
 set mode_sdc [dict create \
   func [input LCLK_TREE_SDC constraints/colesberg_func.sdc] \
-  shift [input LCLK_TREE_SHIFT_SDC constraints/colesberg_shift.sdc]]
+  shift [input LCLK_TREE_SHIFT_SDC constraints/colesberg_shift.sdc] \
+  capture [input LCLK_TREE_CAPTURE_SDC constraints/colesberg_capture.sdc]]
 set spef [input LCLK_TREE_SPEF ""]
 
 set insertion_limit 3.5
@@ -65,7 +66,7 @@ if {![info exists ::env(LCLK_TREE_SESSION)]} {
   foreach corner {slow fast} {
     lappend sessions $corner func
   }
-  foreach mode {func shift} {
+  foreach mode {func shift capture} {
     if {[llength [clock_slew_lines [dict get $mode_sdc $mode]]] == 0} {
       puts "NOTE $mode: [dict get $mode_sdc $mode] sets no set_max_transition -clock_path, so clock tree slew is not judged"
     } elseif {$mode ne "func"} {

@@ -22,7 +22,8 @@ proc note {text} {
 # name that matches nothing, above all) fails the check.
 set root $::env(COLESBERG_ROOT)
 set sdc_files [list func $root/constraints/colesberg_func.sdc \
-  shift $root/constraints/colesberg_shift.sdc flow $::env(SDC_FILE)]
+  shift $root/constraints/colesberg_shift.sdc capture $root/constraints/colesberg_capture.sdc \
+  flow $::env(SDC_FILE)]
 foreach {mode sdc} $sdc_files {
   set script [file join $::env(OBJECTS_DIR) check_sdc_$mode.tcl]
   set out [open $script w]

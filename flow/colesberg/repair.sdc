@@ -28,3 +28,5 @@ set_false_path -from [get_clocks lclk] -through [get_ports {ing_data[15]}] -to [
 # with no input delay, where the host drives them on the falling edge, so
 # repair sees their hold side here as well.
 set_input_delay -clock spi_sclk -min 0.0 -add_delay [get_ports {spi_mosi spi_cs_n}]
+
+# Scan capture's port budgets are covered by the functional constraints and the lines above.
