@@ -16,7 +16,9 @@ SRAM_MACROS = RM_IHPSG13_2P_512x32_c2_bm_bist \
               RM_IHPSG13_2P_1024x32_c2_bm_bist \
               RM_IHPSG13_1P_512x64_c2_bm_bist
 
-export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+# The flow reads run-time copies of the SRAM LEFs, made by
+# flow/colesberg/sram_lef.py, with a gate area on every input pin.
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(WORK_HOME)/sram_lef/$(m).lef)
 export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
@@ -94,6 +96,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(COLESBERG_TCL)/route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(COLESBERG_TCL)/grt_repair.tcl
-# Plain filler cells, no decap, go in after detailed routing, once the
-# antenna diodes have their places.
+# Decap goes in ahead of detailed routing. Plain filler cells go in after
+# it, once the antenna diodes have their places.
+export PRE_DETAIL_ROUTE_TCL = $(COLESBERG_TCL)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -36,17 +36,26 @@ sdc = ["constraints/colesberg_func.sdc"]
 name = "shift"
 sdc = ["constraints/colesberg_shift.sdc"]
 
+[[mode]]
+name = "capture"
+sdc = ["constraints/colesberg_capture.sdc"]
+
 # MEMORIES
+# The flow and sign-off read the run-time LEF copies that flow/colesberg/sram_lef.py makes,
+# with a gate area on every input pin.
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+lef = "build/flow/sram_lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef"
 model = ["tb/models/RM_IHPSG13_2P_512x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+lef = "build/flow/sram_lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef"
 model = ["tb/models/RM_IHPSG13_2P_1024x32_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "build/flow/sram_lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
 model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
 
 # PADS
@@ -84,6 +93,13 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "the chip reset: asynchronous assertion, released through a synchronizer in each domain"
+
+# Scan capture
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["capture"]
+reason = "with test_mode high rst_n drives every asynchronous reset directly, and the tester holds it inactive through a capture"
 
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
