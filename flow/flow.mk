@@ -13,8 +13,19 @@ REPORTS = $(BUILD)/reports/ihp-sg13g2/colesberg/base
 STAMPS = $(BUILD)/stamps
 TCL = $(COLESBERG_ROOT)/flow/colesberg
 
-.PHONY: synth floorplan place cts route eco finish check-place check-floorplan timing-place timing-final timing-ports cell-count layout-picture clean FORCE
+.PHONY: sram-lef synth floorplan place cts route eco finish check-place check-floorplan timing-place timing-final timing-ports cell-count layout-picture clean FORCE
 .DELETE_ON_ERROR:
+
+# SRAM LEF COPIES
+SRAM_MACROS := $(shell sed -n '/^SRAM_MACROS/,/[^\\]$$/p' $(FLOW_CONFIG) | sed 's/SRAM_MACROS *=//; s/\\//')
+SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(BUILD)/sram_lef/$(m).lef)
+KIT_SRAM_LEF = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+
+$(BUILD)/sram_lef/%.lef: $(KIT_SRAM_LEF)/%.lef $(TCL)/sram_lef.py
+	@mkdir -p $(@D)
+	python3 $(TCL)/sram_lef.py $< $@
+
+sram-lef: $(SRAM_LEFS)
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes: its own scripts,
@@ -24,16 +35,16 @@ TCL = $(COLESBERG_ROOT)/flow/colesberg
 SETTINGS_COMMON = DESIGN MACROS CORNERS
 SYNTH_FILES = $(VERILOG_FILES) $(TCL)/synth.tcl $(TCL)/flow.sdc \
   $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
-FLOORPLAN_FILES = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc \
+FLOORPLAN_FILES = $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.sdc $(SRAM_LEFS) \
   $(TCL)/setup.tcl $(TCL)/pads.tcl $(TCL)/tracks.tcl $(TCL)/layers.tcl \
   $(TCL)/scan.tcl $(TCL)/macros.tcl $(TCL)/rows.tcl $(TCL)/pdn.tcl
 PLACE_FILES = $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(TCL)/global_place.tcl \
-  $(TCL)/chains.tcl $(TCL)/test_nets.tcl $(TCL)/connect.tcl
+  $(TCL)/chains.tcl $(TCL)/spares.tcl $(TCL)/test_nets.tcl $(TCL)/connect.tcl
 CTS_FILES = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TCL)/trunk.tcl $(TCL)/clock.tcl \
   $(TCL)/clock_report.tcl $(TCL)/repair.sdc $(TCL)/port_timing.tcl \
   $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
 ROUTE_FILES = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(TCL)/route.tcl $(TCL)/layers.tcl \
-  $(TCL)/grt_repair.tcl
+  $(TCL)/grt_repair.tcl $(TCL)/decap.tcl
 ECO_FILES = $(RESULTS)/5_3_route.odb $(RESULTS)/5_route.sdc $(TCL)/eco.tcl $(TCL)/setup.tcl $(TCL)/views/extract.tcl \
   $(TCL)/repair.sdc \
   $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
@@ -42,7 +53,7 @@ FINISH_FILES = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc
 # $(1) stage, $(2) sections of the settings, $(3) a result of the stage, $(4) files
 stamp = sh $(COLESBERG_ROOT)/flow/stamp.sh $(STAMPS) $(1) $(FLOW_CONFIG) "$(SETTINGS_COMMON) $(2)" $(3) $(4)
 
-$(STAMPS)/synth.inputs: FORCE
+$(STAMPS)/synth.inputs: $(SRAM_LEFS) FORCE
 	@$(call stamp,synth,SYNTHESIS,$(RESULTS)/1_synth.odb,$(SYNTH_FILES))
 $(STAMPS)/floorplan.inputs: $(STAMPS)/synth.done FORCE
 	@$(call stamp,floorplan,FLOORPLAN,$(RESULTS)/2_floorplan.odb,$(FLOORPLAN_FILES))
@@ -70,8 +81,13 @@ $(STAMPS)/place.done: $(STAMPS)/place.inputs
 	$(ORFS) do-place
 	cp $< $@
 
+# The tree stage's report of the spare flops as sinks fails the stage if
+# one hangs on no tree.
 $(STAMPS)/cts.done: $(STAMPS)/cts.inputs
 	$(ORFS) do-cts
+	rm -f $(REPORTS)/4_spare_sinks.txt
+	$(ORFS) run RUN_SCRIPT=$(TCL)/spare_sinks.tcl RUN_LOG_NAME_STEM=4_spare_sinks
+	@grep -q '^SPARE SINKS PASS$$' $(REPORTS)/4_spare_sinks.txt
 	cp $< $@
 
 # The detailed routes are kept as 5_3_route.odb, where the ECO stage starts.

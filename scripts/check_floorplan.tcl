@@ -404,13 +404,20 @@ set scan_flops 0
 set plain {}
 set unclocked {}
 set domains {}
+set spares {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sg13g2_*df* $master]} {
     continue
   }
   set domain [clock_source [$inst findITerm CLK]]
-  if {[string match sg13g2_sdf* $master]} {
+  if {[string match spare_*_dfrbp_* [$inst getName]]} {
+    # Spare flops stay out of the chains, on a clock of their own area.
+    if {$master ne "sg13g2_dfrbp_1" || $domain eq ""} {
+      fail "spare flop [$inst getName] ($master) is on no chain clock"
+    }
+    dict incr spares [expr {$domain eq {} ? {no clock} : $domain}]
+  } elseif {[string match sg13g2_sdf* $master]} {
     incr scan_flops
     dict incr domains $domain
     if {$domain eq ""} {
@@ -428,6 +435,9 @@ foreach name $unclocked {
 }
 dict for {domain count} $domains {
   pass "scan flops on [expr {$domain eq {} ? {no chain clock} : $domain}]: $count"
+}
+dict for {domain count} $spares {
+  pass "spare flops outside the chains on $domain: $count"
 }
 
 # Chain k runs from the ing_data[k] pad to the scan mux on egr_data[k],

@@ -638,6 +638,9 @@ for {set round 0} {$round < 4} {incr round} {
 }
 
 # REPAIR
+# The spare flops are sinks of the tree but carry no data path. From here
+# on repair leaves them as they are.
+set_dont_touch [get_cells spare_*_dfrbp_*]
 repair_design
 repair_timing_helper
 detailed_placement

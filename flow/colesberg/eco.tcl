@@ -68,8 +68,25 @@ proc net_signatures {} {
 }
 
 
+# PLAIN FILL
+# remove_fillers would take the decap cells too, which stay where they are.
+proc count_cells {pattern} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set decap_before [count_cells sg13g2_decap_*]
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_fill_* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+
 # REPAIR
-remove_fillers
 set before [net_signatures]
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -max_iterations 100 -verbose
@@ -207,6 +224,12 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+set decap_after [count_cells sg13g2_decap_*]
+set stream [open $::env(REPORTS_DIR)/5_4_eco_decap.rpt w]
+puts $stream "decap cells before the ECO stage: $decap_before"
+puts $stream "decap cells after the ECO stage:  $decap_after"
+close $stream
+utl::info FLW 191 "Decap cells: $decap_before before the ECO stage, $decap_after after it."
 
 extract after
 report_state after

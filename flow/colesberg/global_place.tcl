@@ -27,3 +27,7 @@ foreach cell [all_registers -fall_clock [all_clocks] -cells] {
 
 # SCAN CHAINS
 source $::env(COLESBERG_ROOT)/flow/colesberg/chains.tcl
+
+# SPARE CELLS
+# Created once the chains are stitched, so that no spare flop joins one.
+source $::env(COLESBERG_ROOT)/flow/colesberg/spares.tcl
