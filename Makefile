@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/colesberg.toml
 SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci test cases model-check unit sram-models sim depths reset-4state bench \
-        synth place check-floorplan early signoff views pinmap check-selftest clean
+        synth place check-floorplan early signoff views pinmap spare-table base-digest base-compare check-selftest clean
 
 help:
 	@echo "make ci            what CI runs: bench, coverage and mutants by signoff, own checks, flow to placement, early sign-off"
@@ -14,6 +14,10 @@ help:
 	@echo "                   (SIGNOFF_RECORD=--record renews runs/signoff.csv)"
 	@echo "make views         hand-off views of the final layout in build/views, and their check"
 	@echo "make pinmap        doc/pinmap.rst from the final layout (RUN=name of the run)"
+	@echo "make spare-table   the spare-cell table of doc/integration.rst from the final layout (RUN=name of the run)"
+	@echo "make base-digest   tool and kit versions and digests of the base layers and instances of the final"
+	@echo "                   layout, printed and written to build/base_digest.txt"
+	@echo "make base-compare  the same, compared with an earlier record (RECORD=path), failing on any difference"
 
 # REFERENCE MODEL AND CASES
 cases:
@@ -72,6 +76,21 @@ views:
 pinmap:
 	scripts/pinmap.py build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb --output doc/pinmap.rst \
 	  $(if $(RUN),--run $(RUN))
+
+PYTHON_EXE ?= python3
+BASE_DIGEST = $(PYTHON_EXE) scripts/base_digest.py build/flow/results/ihp-sg13g2/colesberg/base/colesberg_final.gds \
+  build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb
+
+base-digest:
+	$(BASE_DIGEST) --output build/base_digest.txt
+
+base-compare:
+	@test -n "$(RECORD)" || { echo "FAIL base_digest: name the earlier record as RECORD=path"; exit 1; }
+	$(BASE_DIGEST) --compare $(RECORD)
+
+spare-table:
+	SPARE_TABLE_ODB=build/flow/results/ihp-sg13g2/colesberg/base/6_final.odb SPARE_TABLE_OUTPUT=doc/integration.rst \
+	  SPARE_TABLE_RUN=$(RUN) openroad -no_init -no_splash -exit scripts/spare_table.tcl
 
 # BAD INPUTS OF THE OWN CHECKS
 # Needs a finished flow and sign-off build.

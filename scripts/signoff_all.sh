@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
-# The whole sign-off after the flow: the signoff run in both modes at every corner, then the
-# project's own checks on the same layout, the hand-off views with their check and the pin map.
+# The whole sign-off after the flow: the signoff run in every mode at every corner, then the
+# project's own checks on the same layout, the hand-off views with their check, the pin map,
+# the spare-cell table, the base-layer digest and the stricter antenna probe.
 # Every step runs, whatever the one before gave.
 # A step that fails is open only where tb/pending has a row for it (signoff's own rows for
 # the signoff run, the step's name for the others); any other failure fails the whole.
@@ -32,6 +33,13 @@ step() {
   fi
 }
 
+# The stricter antenna count is a probe outside sign-off. It reads only the
+# final GDS, so it runs beside the signoff run and is judged at the end.
+mkdir -p build/antenna_strict
+scripts/antenna_strict.sh "$results/colesberg_final.gds" build/antenna_strict \
+  > build/antenna_strict/probe.log 2>&1 &
+antenna_strict=$!
+
 # The signoff run exits 0 for PASS and OPEN (every miss listed) and 1 for FAIL; its verdict
 # line goes into the summary.
 step signoff signoff run signoff/colesberg.toml -j "$jobs" ${SIGNOFF_RECORD:-}
@@ -44,6 +52,13 @@ step lclk_tree env LCLK_TREE_ODB="$results/6_final.odb" \
 step check_targets scripts/check_targets.py "$signoff_out/report.json" "$signoff_out/bench/run.test=workload.log"
 step views make -f flow/views.mk views views-check NUM_CORES="$jobs" SIGNOFF_OUT="$PWD/$signoff_out"
 step pinmap scripts/pinmap.py "$results/6_final.odb" --output build/views/pinmap.rst ${SIGNOFF_RUN:+--run "$SIGNOFF_RUN"}
+cp doc/integration.rst build/views/integration.rst
+step spare_table env SPARE_TABLE_ODB="$results/6_final.odb" SPARE_TABLE_OUTPUT=build/views/integration.rst \
+  SPARE_TABLE_RUN="${SIGNOFF_RUN:-}" openroad -no_init -no_splash -exit scripts/spare_table.tcl
+step base_digest make base-digest
+wait $antenna_strict
+antenna_status=$?
+step antenna_strict sh -c "cat build/antenna_strict/probe.log; exit $antenna_status"
 
 echo "=== summary"
 cat "$summary"

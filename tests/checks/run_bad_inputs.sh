@@ -53,7 +53,7 @@ unchanged() {
 
 # Bad inputs that come from the design are derived from BUILD, which is only
 # read, into the work folder.
-for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models; do
+for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models spare_table base_digest; do
   rm -rf "${work:?}/$check"
   mkdir -p "$work/$check"
 done
@@ -178,6 +178,46 @@ expect sram_models model_empty "$verdict" '^FAIL Icarus could not build the mode
   env SRAM_CHECK_DIR="$dir/work" scripts/check_sram_models.sh "$dir/model_empty"
 expect sram_models write_through_old_word "$verdict" '^FAIL project_icarus: read data differ from the kit model' \
   env SRAM_CHECK_DIR="$dir/work" scripts/check_sram_models.sh "$dir/write_through_old_word"
+
+# SPARE TABLE
+# The floorplan database is written before the spares are made. The table
+# goes into a copy of the document, which a failed run must leave alone.
+dir=$work/spare_table
+cp doc/integration.rst "$dir/integration.rst"
+verdict='^FAIL spare_table: '
+run_spare_table() {
+  env SPARE_TABLE_ODB="$1" SPARE_TABLE_OUTPUT="$dir/integration.rst" \
+    openroad -no_init -no_splash -exit scripts/spare_table.tcl
+}
+expect spare_table odb_missing "$verdict" 'missing input .*none\.odb' \
+  run_spare_table "$dir/none.odb"
+expect spare_table no_spares "$verdict" 'no spare cell in .*2_floorplan\.odb' \
+  run_spare_table "$results/2_floorplan.odb"
+if ! cmp -s doc/integration.rst "$dir/integration.rst"; then
+  echo "MISS  spare_table: a failed run wrote $dir/integration.rst"
+  missed=$((missed + 1))
+fi
+
+# BASE DIGEST
+dir=$work/base_digest
+run_base_digest() {
+  "${PYTHON_EXE:-python3}" scripts/base_digest.py "$results/colesberg_final.gds" "$results/6_final.odb" "$@"
+}
+derive base_digest run_base_digest --output "$dir/record.txt"
+: > "$dir/empty.txt"
+sed -E 's/^(layer +1\/0 .* sha256 )[0-9a-f]{8}/\1deadbeef/' "$dir/record.txt" > "$dir/activ_changed.txt"
+unchanged base_digest "$dir/record.txt" "$dir/activ_changed.txt"
+sed -E 's/^(version +verilator +Verilator )[0-9.]+/\14.228/' "$dir/record.txt" > "$dir/verilator_changed.txt"
+unchanged base_digest "$dir/record.txt" "$dir/verilator_changed.txt"
+verdict='^FAIL base_digest: '
+expect base_digest record_missing "$verdict" 'no record at .*none\.txt' \
+  run_base_digest --compare "$dir/none.txt"
+expect base_digest record_empty "$verdict" 'empty\.txt holds no base digest record' \
+  run_base_digest --compare "$dir/empty.txt"
+expect base_digest activ_changed "$verdict" '^FAIL base_digest: layer 1/0 differs' \
+  run_base_digest --compare "$dir/activ_changed.txt"
+expect base_digest verilator_changed "$verdict" '^FAIL base_digest: version verilator differs' \
+  run_base_digest --compare "$dir/verilator_changed.txt"
 
 if [ "$missed" -eq 0 ]; then
   echo "BAD INPUTS PASS: all $total cases fail as expected"

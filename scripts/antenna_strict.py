@@ -1,0 +1,50 @@
+#!/usr/bin/env python3
+import re
+import sys
+import xml.etree.ElementTree as ElementTree
+
+
+def main():
+    path = sys.argv[1]
+    try:
+        root = ElementTree.parse(path).getroot()
+    except (OSError, ElementTree.ParseError) as error:
+        sys.exit(f"FAIL antenna_strict: cannot read {path}: {error}")
+    items = root.find("items")
+    if items is None:
+        sys.exit(f"FAIL antenna_strict: {path} has no items section")
+
+    # MARKERS
+    # Each marker is a gate polygon with the ratios of its net.
+    rows = []
+    for item in items.findall("item"):
+        rule = item.findtext("category", "").strip("'")
+        box = None
+        ratios = {}
+        for value in item.iter("value"):
+            text = value.text or ""
+            shape = re.match(r"polygon: \((.*)\)", text) or re.match(r"box: \((.*)\)", text)
+            if shape:
+                points = [tuple(map(float, point.split(","))) for point in re.split(r"[;]", shape.group(1))]
+                xs = [x for x, _ in points]
+                ys = [y for _, y in points]
+                box = (min(xs), min(ys), max(xs), max(ys))
+                continue
+            ratio = re.match(r"\[#(\w+)\] float: (\S+)", text)
+            if ratio:
+                ratios[ratio.group(1)] = float(ratio.group(2))
+                continue
+            raise SystemExit(f"FAIL antenna_strict: unparsed value '{text}' in {path}")
+        if box is None:
+            raise SystemExit(f"FAIL antenna_strict: a {rule} marker without a shape in {path}")
+        worst = max(ratios, key=ratios.get) if ratios else ""
+        rows.append((rule, box, worst, ratios.get(worst, 0.0)))
+
+    print(f"{len(rows)} markers in {path}")
+    for rule, box, worst, ratio in sorted(rows, key=lambda row: (row[0], row[1])):
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+        print(f"{rule:16s} at ({centre[0]:8.2f}, {centre[1]:8.2f}) um  {worst} {ratio:.1f}")
+
+
+if __name__ == "__main__":
+    main()
