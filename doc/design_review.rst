@@ -8,7 +8,9 @@ plan and the kit data. The plan was then fixed as listed below. A serious findin
 function or sign-off, and a minor one is a budget or a claim that does not hold. Rows A to C are
 three further cases found by reading the fixed plan, and row D is a change of the plan made
 while the RTL was written. Rows E and F are the RTL changes that the first sign-off runs on a
-routed layout called for, made before RTL freeze.
+routed layout called for, made before RTL freeze. Rows 14 to 18 come from the review of the
+release 1.1 plan (spare cells, decap, SRAM-input antenna and the capture mode), which leaves the
+RTL as released.
 
 .. list-table::
    :header-rows: 1
@@ -176,3 +178,48 @@ routed layout called for, made before RTL freeze.
        flop takes ``ing_data[k]`` AND ``scan_en`` (scan stitching), so that case analysis on
        ``scan_en`` removes the paths that the mode does not use.
      - bench (every run, with ``scan_en`` low), scan shift on the routed netlist
+   * - 14
+     - Spare flops with their clock tied low show as unclocked register pins in check_setup,
+       which fails the placement check, and a later metal-only fix could not give them a clock
+       without adding a sink to a tree built up to the fanout limit. A dont_touch flop also
+       stops the tree builder, and an unloaded spare buffer made before global placement is
+       removed there.
+     - serious
+     - Spares are made after global placement (``flow/colesberg/spares.tcl``). The flops hang on
+       the local clock tree with D low and RESET_B high, and are made dont_touch by name only
+       once the tree is built. Gates and ties are dont_touch from the start.
+     - the placement check, and the tree stage's report of the spare flops as sinks
+       (``4_spare_sinks.txt``, run ``2026-12-25_layout_1_1``)
+   * - 15
+     - Decap put in after the ECO stage breaks Metal1 rules under finished wires, and
+       ``remove_fillers`` deletes it with the fill, since decap is a spacer class.
+     - serious
+     - Decap goes in before detailed routing, with ``global_connect`` after it
+       (``flow/colesberg/decap.tcl``). The ECO stage removes and replaces plain fill only.
+     - DRC on the final GDS, and the decap count before and after the ECO stage
+       (``5_4_eco_decap.rpt``), run ``2026-12-25_layout_1_1``
+   * - 16
+     - Capture port timing copied from shift puts the ingress pins on the wrong clocks. With
+       ``scan_en`` low, ``ing_data[0]`` to ``[9]`` and ``[15]`` reach only ``lclk`` registers, and
+       a 0 ns minimum input delay would cost the functional ingress setup margin about 1 ns of
+       hold delay.
+     - serious
+     - In capture every ingress pin is timed against ``lclk`` with the line bus's 1 ns minimum,
+       and each egress pin against the clock of its chain.
+     - sign-off's port timing in the capture mode at every corner, run ``2026-12-25_layout_1_1``
+   * - 17
+     - Capture had no crossing entry for its direct resets. With ``test_mode`` high ``rst_n``
+       drives every asynchronous reset, and the only entries for ``rst_n`` were functional.
+     - serious
+     - A capture entry for ``rst_n``, held inactive by the tester through a capture, and one
+       clock domain pulsed per capture, so that no crossing is launched and captured in one.
+     - sign-off's crossings check in the capture mode, run ``2026-12-25_layout_1_1``
+   * - 18
+     - The 1.1 base layers cannot be assumed to rebuild exactly, since the build pins none of
+       the tools or the kit, and a digest of placement and routing misses the cell masters,
+       the fill and the seal ring.
+     - serious
+     - ``make base-digest`` prints the tool and kit versions and a date-free digest of every
+       layer below Metal1 with the instances and their places; ``make base-compare`` fails on
+       any difference.
+     - the release 1.1 record; the comparison itself belongs to the later metal-only flow
