@@ -189,6 +189,7 @@ foreach {clock pad} {cclk u_pad_cclk lclk u_pad_lclk spi_sclk u_pad_spi_sclk} {
 }
 
 set clusters 0
+set untouchable {}
 set columns [expr {int(($core_right - $core_left) / $pitch)}]
 set lattice_rows [expr {int(($core_top - $core_bottom) / $pitch)}]
 for {set row_index 0} {$row_index < $lattice_rows} {incr row_index} {
@@ -230,8 +231,7 @@ for {set row_index 0} {$row_index < $lattice_rows} {incr row_index} {
           tie $flop D $low L_LO
           tie $flop RESET_B $high L_HI
           [$flop findITerm CLK] connect [dict get $clock_nets $clock]
-          $low setDoNotTouch 1
-          $high setDoNotTouch 1
+          lappend untouchable $low $high
           continue
         }
         set tie_inst [place_cell ${prefix}_${name}_tie $tie_low $cell_x $cell_y $row]
@@ -245,13 +245,17 @@ for {set row_index 0} {$row_index < $lattice_rows} {incr row_index} {
           }
         }
         tie $gate $inputs $tie_inst L_LO
-        $tie_inst setDoNotTouch 1
-        $gate setDoNotTouch 1
+        lappend untouchable $tie_inst $gate
       }
     }
     utl::info FLW 182 [format "Spare cluster %s at %.1f %.1f um on %s." $prefix $x0 $y0 $clock]
     incr clusters
   }
 }
+# global_connect passes over dont_touch cells, so the supplies are
+# connected first.
 global_connect
+foreach inst $untouchable {
+  $inst setDoNotTouch 1
+}
 utl::info FLW 183 "$clusters spare clusters."
