@@ -40,10 +40,19 @@ def main():
         worst = max(ratios, key=ratios.get) if ratios else ""
         rows.append((rule, box, worst, ratios.get(worst, 0.0)))
 
-    print(f"{len(rows)} markers in {path}")
-    for rule, box, worst, ratio in sorted(rows, key=lambda row: (row[0], row[1])):
-        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        print(f"{rule:16s} at ({centre[0]:8.2f}, {centre[1]:8.2f}) um  {worst} {ratio:.1f}")
+    # GATES
+    # One line for each marked gate, with every rule that marks it and the
+    # largest ratio among them.
+    gates = {}
+    for rule, box, worst, ratio in rows:
+        centre = (round((box[0] + box[2]) / 2, 2), round((box[1] + box[3]) / 2, 2))
+        rules, largest = gates.get(centre, (set(), ("", 0.0)))
+        rules.add(rule)
+        gates[centre] = (rules, max(largest, (worst, ratio), key=lambda pair: pair[1]))
+    print(f"{len(rows)} markers on {len(gates)} gates in {path}")
+    for centre in sorted(gates):
+        rules, (worst, ratio) = gates[centre]
+        print(f"gate at ({centre[0]:8.2f}, {centre[1]:8.2f}) um  {worst} {ratio:6.1f}  {' '.join(sorted(rules))}")
 
 
 if __name__ == "__main__":
