@@ -173,8 +173,10 @@ proc place_cell {name master x y row} {
   return $inst
 }
 
+# A net named as an instance breaks the netlist and the SPEF name map, so
+# each tie net takes the suffix _out.
 proc tie {inst pin tie_inst tie_pin} {
-  set net [odb::dbNet_create [ord::get_db_block] [$tie_inst getName]]
+  set net [odb::dbNet_create [ord::get_db_block] [$tie_inst getName]_out]
   [$tie_inst findITerm $tie_pin] connect $net
   foreach name $pin {
     [$inst findITerm $name] connect $net
