@@ -5,7 +5,7 @@
 set -uo pipefail
 
 gds=${1:?usage: scripts/antenna_strict.sh GDS [WORK]}
-work=${2:-build/antenna_strict}
+work=$(realpath -m "${2:-build/antenna_strict}")
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 
 fail() {
