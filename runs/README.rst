@@ -157,3 +157,13 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed (863 rules), LVS 28 of 28
      - 32,892 cells, 0.684 mm2, 52.3%; die 10.08 mm2
+   * - ``2026-12-25_layout_1_1``
+     - 36de0a9 (tie nets renamed as in d0c8a70)
+     - ``make signoff --record`` in the working tree: spares, decap, SRAM LEF copies, capture
+       mode; SIGNOFF PASS with the lock compared, ``runs/signoff.csv`` renewed
+     - +0.505
+     - 0
+     - +0.032 (fast)
+     - 0
+     - passed, LVS 28 of 28
+     - 34,739 cells, 0.708 mm2, 52.7%; 111,496 decap

@@ -5,67 +5,86 @@ tributaries on DS1 line cards. Four ingress STS-12 telecom buses (8 bits at 77.7
 aligned into a 103.68 MHz core, switched through four ingress banks, a 4x4 byte crossbar and
 four egress banks under SEC-DED-protected connection memories with hitless page swaps, and
 sent out on four egress buses with a forwarded clock. The chip is one flat IHP SG13G2 design:
-96 pads in the previous part's order around twelve kit SRAMs, some 33,000 instances in all
-(fill aside).
+96 pads in the previous part's order around twelve kit SRAMs, some 35,000 instances in all
+(fill and decap aside).
 
 ![Routed chip](runs/layout.png)
 
-**Status: signed off.** Release 1.0 is commit 76523a9. One `make signoff` from a clean
-checkout of that commit, with an empty build folder and HOME (run
-`2026-12-24_signoff_release_1_0`, record in `runs/`), rebuilt the chip through the ECO stage
-to a sealed and filled GDS and read **SIGNOFF PASS** (28 checks passed; lock, frozen, rebuilt,
-levels, faults and record not applicable in that clone). The project's own checks, the
-hand-off views and the pin map passed in the same run, and `tb/pending` is empty. The RTL is
-frozen at commit bb5808d. The die is 2584.8 x 3900 um (10.08 mm2), with a core of
-1804.8 x 3118.5 um at 52.3% routed utilization.
+**Status.** Release 1.0 (commit 76523a9) is **signed off**: one `make signoff` from a clean
+checkout (run `2026-12-24_signoff_release_1_0`) read **SIGNOFF PASS**. Release 1.1 keeps the RTL
+of 1.0 and adds spare cells, decap, run-time SRAM LEF copies and a timed scan-capture mode. Its
+development run `2026-12-25_layout_1_1` (commit 36de0a9, with the tie-net names of d0c8a70, record
+in `runs/`) read **SIGNOFF PASS** in func, shift and capture at every corner, with the lock
+compared, and renewed `runs/signoff.csv`. **Open:** the release 1.1 run, a clean-checkout `make
+signoff` with `--release`, has not been made, so 1.1 is not signed off. The die is
+2584.8 x 3900 um (10.08 mm2), with a core of 1804.8 x 3118.5 um at 52.7% routed utilization.
 
 ## Targets and measured results
 
-Figures come from the release 1.0 run (clean checkout of commit 76523a9,
-`runs/2026-12-24_signoff_release_1_0.rst`) and, for the function, from its bench. SRAM timing
-rests on the kit's Liberty at each corner; the fast corner uses the kit's -55 C SRAM view.
-Port margins were read on that run's layout and extraction by an own STA script.
+Figures come from run `2026-12-25_layout_1_1` (`runs/2026-12-25_layout_1_1.rst`) unless marked
+1.0, which are from the release 1.0 run. SRAM timing rests on the kit's Liberty at each corner;
+the fast corner uses the kit's -55 C SRAM view. Port margins are from `scripts/port_margins.sh`
+on the run's layout and extraction.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput, VT1.5 each way | 1344 | 1344 delivered, every byte checked (bench workload) | met |
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles in every frame (bench, ALIGN_DEPTH 64) | met |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.564 ns (func, egr_data[21]), +0.577 ns (shift) | met |
-| Hold | every corner, both modes | +0.265 ns slow, +0.143 ns typical, +0.050 ns fast (SRAM address pin) | met |
-| Ingress input delay | 5.8 ns max, 1.0 ns min | setup +1.561 ns, hold +0.630 ns | met |
-| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | setup +0.564 ns, hold +0.177 ns (fast) | met |
-| SPI and interrupt outputs | 40 ns, 8 pF | spi_miso +0.661 ns, irq_n +1.132 ns | met |
-| Clock-pin slew | at most 150 ps at typical | 75.1 ps worst of 5632 pins | met |
-| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (shift) | 0.237 ns lclk (func), 0.803 ns cclk (shift) | met |
-| Fanout | at most 8 | 6 worst | met |
-| Antenna | ratio at most 200 | no net over (sign-off); 3 SRAM-input nets at 208 to 216 under a stricter deck, see below | met |
-| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 2.953 ns and 0.531 ns at slow (`scripts/lclk_tree.tcl`) | met |
-| Core utilization | 52% | 52.3% routed | met |
-| Static IR drop | 3% per rail | VDD 0.436%, VSS 0.389% | met |
-| Power, workload, typical | reported | 171.7 mW (77.1 mW pads, 48.6 mW SRAMs, 23.0 mW clock) | estimate |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.505 ns (func, egr_data[21]), +0.548 ns (shift and capture) | met |
+| Hold | every corner, every mode | +0.149 ns slow, +0.089 ns typical, +0.032 ns fast (SRAM input pins) | met |
+| Scan capture | 40 ns, tester inputs 1 to 10 ns, outputs 10 ns | setup +0.548 ns, hold +0.032 ns; ingress hold +0.344 ns | met |
+| Ingress input delay | 5.8 ns max, 1.0 ns min | setup +2.166 ns, hold +0.344 ns | met |
+| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | setup +0.478 ns, hold +0.161 ns (fast) | met |
+| SPI and interrupt outputs | 40 ns, 8 pF | spi_miso +0.565 ns, irq_n +1.137 ns | met |
+| Clock-pin slew | at most 150 ps at typical | 88.9 ps worst of 5776 pins | met |
+| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.268 ns lclk (func), 0.841 ns cclk (shift, capture) | met |
+| Fanout | at most 8 | 8 worst | met |
+| Antenna | ratio at most 200 | no net over (sign-off); 2 SRAM-input nets at 208.4 and 208.5 under a stricter deck | met |
+| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 2.874 ns and 0.396 ns at slow (`scripts/lclk_tree.tcl`) | met |
+| Core utilization | 52% | 52.7% routed (spares included, decap and fill left out) | met |
+| Spare cells | about 60 clusters | 72 clusters: 720 gates, 144 flops, 1008 ties, 21,424 um2 | met |
+| Decap | before detailed routing | 111,496 cells, 3.9 nF at typical (estimate from ngspice), none lost in the ECO stage | met |
+| Static IR drop | 3% per rail | VDD 0.457%, VSS 0.379% | met |
+| Power, workload, typical | reported | 174.1 mW (77.1 mW pads, 48.6 mW SRAMs, 24.7 mW clock) | estimate |
 | Scan | at least 8 chains | 16 chains, every chain flushed on the routed netlist | met |
-| DRC / LVS | clean | DRC passed (863 rules and density), LVS 28 of 28 | met |
+| DRC / LVS | clean | DRC passed (3 of 3 items), LVS 28 of 28 | met |
 | Die | fixed outline | 2584.8 x 3900 um (10.08 mm2), core 1804.8 x 3118.5 um | frozen |
 
 The power figure is an estimate: its activity comes from a simulation without cell delays,
 so glitch power is left out.
 
+## Release 1.1 (in progress)
+
+- RTL and bench unchanged from 76523a9 (`git diff 76523a9 HEAD -- rtl/ tb/` is empty).
+- Spare cells: 72 clusters made after global placement on a 125 um lattice, denser in the
+  centre strip and the SPI area, each of ten gates with their own tie cells and two flops on the
+  local clock tree. `doc/integration.rst` holds the table, written by `make spare-table`.
+- Decap before detailed routing; the ECO stage refills plain fill only (111,496 decap cells
+  before and after it).
+- SRAM LEF copies: made at build time by `flow/colesberg/sram_lef.py` and named in the
+  sign-off configuration. The kit's LEFs already give every SRAM input a gate area, so the
+  copies equal them.
+- Capture mode: `constraints/colesberg_capture.sdc`, timed and signed off at every corner.
+  No ATPG tool is on the machine, so **no test patterns are delivered**.
+- Reproducibility: `make base-digest` prints the tool and kit versions and date-free digests
+  of the base layers and the instances; `make base-compare RECORD=...` fails on any difference.
+- Open: the release run (clean checkout beside the project, `--release`); a stricter antenna
+  deck, outside sign-off, marks two nets into SRAM `eb1` at 208.4 and 208.5 against 200; one of
+  20,580 RTL compare points rests on random cycles.
+- The development run's database had its spare tie nets renamed by a one-off script before
+  its final sign-off run (the flow now names them so); see the record.
+
 ## Release 1.0
 
-- Commit 76523a9, run `2026-12-24_signoff_release_1_0`: SIGNOFF PASS from a clean checkout.
-  Later commits change only records and documents.
-- Closed: function (bench, 30 of 30 mutants, gate-level simulation, RTL match, equivalence),
-  timing in both modes at every corner, clocks, electrical limits, antenna, DRC, LVS, IR drop,
-  power, the specification's goals, and the own checks.
-- Open, and not in `tb/pending` because sign-off does not judge them: a stricter copy of the
-  kit's antenna deck, which credits no driver's diffusion, marks three nets into SRAM `eb2`
-  at ratios 216.0, 209.0 and 207.8 against 200; capture with `test_mode` high has no timed
-  mode and no patterns are delivered; one of 20,580 RTL compare points rests on random cycles.
+- Commit 76523a9, run `2026-12-24_signoff_release_1_0`: SIGNOFF PASS from a clean checkout
+  (28 checks passed; figures in `runs/2026-12-24_signoff_release_1_0.rst`).
+- To build it: `git checkout 76523a9` in a clean clone, then `make signoff JOBS=8` with an
+  empty `build/`. Its flow reads the kit's SRAM LEFs directly and has two timing modes.
 - Sign-off reads the SRAMs, pads, corner and filler cells and bond pads as black boxes in DRC
   and LVS, and its extraction is nominal with 1.12 and 0.88 capacitance scaling at the slow
   and fast corners.
-- Hand-off views (`make views`) and `doc/pinmap.rst` were built from this run's database.
+- `doc/pinmap.rst` and the specification's port margins come from this run.
 
 ## Using the repository
 
@@ -75,9 +94,13 @@ so glitch power is left out.
 | `make sim` | every bench run with Verilator, with a summary line |
 | `make depths` | the skew and workload runs at ALIGN_DEPTH 24 and 48 |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement in `build/flow` |
-| `make signoff` | the whole flow to GDS (with the ECO stage on the routed database), a full `signoff` run, the own checks on the layout (scan shift, four-state reset, LCLK tree, targets), the hand-off views and the pin map, with a summary in `build/signoff/summary.txt` |
+| `make signoff` | the whole flow to GDS (with the ECO stage on the routed database), a full `signoff` run, the own checks on the layout (scan shift, four-state reset, LCLK tree, targets), the hand-off views, the pin map, the spare-cell table, the base digest and the stricter antenna probe, with a summary in `build/signoff/summary.txt` |
 | `make views` | hand-off views of the final layout in `build/views` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) and their check |
 | `make pinmap` | `doc/pinmap.rst` from the final layout |
+| `make spare-table` | the spare-cell table of `doc/integration.rst` from the final layout |
+| `make base-digest` | tool and kit versions and digests of the base layers and instances (`make base-compare RECORD=...` compares) |
+| `scripts/port_margins.sh` | worst margin of each port group in one mode, on a sign-off run's layout |
+| `scripts/antenna_strict.sh` | the stricter antenna count on the final GDS, a probe outside sign-off |
 | `make check-selftest` | every own check run on its bad inputs, after `make signoff` |
 | `make -f flow/flow.mk layout-picture` | `runs/layout.png` from the flow's final picture of the routed chip (ImageMagick) |
 
@@ -100,7 +123,7 @@ KLayout with the kit's decks, Python 3 (standard library only), and the IHP SG13
 | `rtl/` | SystemVerilog, one module per file; `colesberg_chip` is the top |
 | `tb/` | the top-level testbench, SRAM simulation models and `tb/pending` |
 | `model/` | the Python reference model and the case generator for `tests/cases/` |
-| `constraints/` | SDC for the functional and scan-shift modes |
+| `constraints/` | SDC for the functional, scan-shift and scan-capture modes |
 | `flow/` | the flow: `config.mk` by stage, `flow.mk`, and the Tcl library in `flow/colesberg/` |
 | `scripts/` | own checks: floorplan, LCLK tree, scan shift, targets, depths, four-state reset |
 | `signoff/` | the `signoff` configuration and the specification's limits |
