@@ -53,7 +53,7 @@ unchanged() {
 
 # Bad inputs that come from the design are derived from BUILD, which is only
 # read, into the work folder.
-for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models spare_table base_digest; do
+for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models spare_table spare_sinks base_digest; do
   rm -rf "${work:?}/$check"
   mkdir -p "$work/$check"
 done
@@ -197,6 +197,28 @@ if ! cmp -s doc/integration.rst "$dir/integration.rst"; then
   echo "MISS  spare_table: a failed run wrote $dir/integration.rst"
   missed=$((missed + 1))
 fi
+
+# SPARE SINKS
+# The tree stage's report runs as the flow runs it, on a derived 4_cts.odb,
+# and is judged as the flow judges it: by its PASS line.
+dir=$work/spare_sinks
+derive spare_sinks env CTS_ODB="$results/4_cts.odb" CASES_DIR="$dir" \
+  openroad -no_init -no_splash -exit $cases/spare_sinks/perturb_cts.tcl
+verdict='^SPARE SINKS FAIL'
+run_spare_sinks() {
+  local case_dir=$1
+  make --no-print-directory -C "$FLOW_HOME" -f "$FLOW_HOME/Makefile" \
+    DESIGN_CONFIG="$PWD/flow/config.mk" WORK_HOME="$case_dir/work" NUM_CORES=2 \
+    RESULTS_DIR="$case_dir" REPORTS_DIR="$case_dir" LOG_DIR="$case_dir" \
+    run RUN_SCRIPT="$PWD/flow/colesberg/spare_sinks.tcl" RUN_LOG_NAME_STEM=4_spare_sinks
+  grep -q '^SPARE SINKS PASS$' "$case_dir/4_spare_sinks.txt"
+}
+expect spare_sinks no_spares "$verdict" '^SPARE SINKS FAIL \(0 findings, 0 clocks\)' \
+  run_spare_sinks "$dir/no_spares"
+expect spare_sinks flop_d_high "$verdict" '^FAIL spare_[0-9_]+dfrbp_[0-9]: D is not on a tie-low' \
+  run_spare_sinks "$dir/flop_d_high"
+expect spare_sinks gate_touchable "$verdict" '^FAIL spare_[0-9a-z_]+ \(sg13g2_[a-z0-9_]+\) is not dont_touch' \
+  run_spare_sinks "$dir/gate_touchable"
 
 # BASE DIGEST
 dir=$work/base_digest
