@@ -189,7 +189,8 @@ RTL as released.
        the local clock tree with D low and RESET_B high, and are made dont_touch by name only
        once the tree is built. Gates and ties are dont_touch from the start.
      - the placement check, and the tree stage's report of the spare flops as sinks
-       (``4_spare_sinks.txt``, run ``2026-12-25_layout_1_1``)
+       (``4_spare_sinks.txt``, runs ``2026-12-25_layout_1_1`` and ``2026-12-25_signoff_release_1_1``),
+       which fails on the three spare cases of ``tests/checks/run_bad_inputs.sh``
    * - 15
      - Decap put in after the ECO stage breaks Metal1 rules under finished wires, and
        ``remove_fillers`` deletes it with the fill, since decap is a spacer class.
@@ -197,7 +198,8 @@ RTL as released.
      - Decap goes in before detailed routing, with ``global_connect`` after it
        (``flow/colesberg/decap.tcl``). The ECO stage removes and replaces plain fill only.
      - DRC on the final GDS, and the decap count before and after the ECO stage
-       (``5_4_eco_decap.rpt``), run ``2026-12-25_layout_1_1``
+       (``5_4_eco_decap.rpt``), runs ``2026-12-25_layout_1_1`` and
+       ``2026-12-25_signoff_release_1_1``
    * - 16
      - Capture port timing copied from shift puts the ingress pins on the wrong clocks. With
        ``scan_en`` low, ``ing_data[0]`` to ``[9]`` and ``[15]`` reach only ``lclk`` registers, and
@@ -206,14 +208,16 @@ RTL as released.
      - serious
      - In capture every ingress pin is timed against ``lclk`` with the line bus's 1 ns minimum,
        and each egress pin against the clock of its chain.
-     - sign-off's port timing in the capture mode at every corner, run ``2026-12-25_layout_1_1``
+     - sign-off's port timing in the capture mode at every corner, runs ``2026-12-25_layout_1_1``
+       and ``2026-12-25_signoff_release_1_1``
    * - 17
      - Capture had no crossing entry for its direct resets. With ``test_mode`` high ``rst_n``
        drives every asynchronous reset, and the only entries for ``rst_n`` were functional.
      - serious
      - A capture entry for ``rst_n``, held inactive by the tester through a capture, and one
        clock domain pulsed per capture, so that no crossing is launched and captured in one.
-     - sign-off's crossings check in the capture mode, run ``2026-12-25_layout_1_1``
+     - sign-off's crossings check in the capture mode, runs ``2026-12-25_layout_1_1`` and
+       ``2026-12-25_signoff_release_1_1``
    * - 18
      - The 1.1 base layers cannot be assumed to rebuild exactly, since the build pins none of
        the tools or the kit, and a digest of placement and routing misses the cell masters,
@@ -222,4 +226,5 @@ RTL as released.
      - ``make base-digest`` prints the tool and kit versions and a date-free digest of every
        layer below Metal1 with the instances and their places; ``make base-compare`` fails on
        any difference.
-     - the release 1.1 record; the comparison itself belongs to the later metal-only flow
+     - the release 1.1 record and its digest file, which equals the development run's digest. The
+       comparison of a metal-only build belongs to the later metal-only flow

@@ -11,11 +11,10 @@ registers and bus timing are specified in the Colesberg-TST interface document, 
 pins in the Colesberg-TST pad-to-package map, and the function in the Colesberg-TST
 specification.
 
-Measured figures come from run ``2026-12-24_signoff_release_1_0``, the ``make signoff`` of
-release 1.0 (commit 76523a9) from a clean checkout, which read SIGNOFF PASS. Figures that name
-run ``2026-12-25_layout_1_1`` come from the development run of release 1.1, which adds spare
-cells, decap and the capture mode to the same RTL and also read SIGNOFF PASS. Its release run
-from a clean checkout has not been made yet.
+Measured figures come from run ``2026-12-25_signoff_release_1_1``, the ``make signoff`` of
+release 1.1 (commit c1c1081) from a clean checkout with sign-off's release bars, which read
+SIGNOFF PASS. Release 1.1 has the RTL of release 1.0 and adds spare cells, decap and the
+capture mode.
 
 Supplies
 ========
@@ -87,25 +86,26 @@ on the rising edge of ``lclk`` and meet a receiver that samples on the next risi
 Alignment FIFO and skew window).
 
 The margins below were measured in functional mode at every corner, on sign-off's layout and
-extraction with 5% OCV, one corner to a session. The worst corner is given.
+extraction with 5% OCV, one corner to a session (``scripts/port_margins.sh`` on run
+``2026-12-25_signoff_release_1_1``). The worst corner is given.
 
 ==========================  ===========================  =========  =====================
 Path                        Requirement                  Margin     Corner, pin
 ==========================  ===========================  =========  =====================
-Ingress setup               valid 5.8 ns after ``lclk``  +1.561 ns  slow, ``ing_data[10]``
-Ingress hold                held 1.0 ns after ``lclk``   +0.630 ns  slow, ``ing_data[22]``
-Egress setup                5.1 ns before ``egr_clk``    +0.564 ns  slow, ``egr_data[21]``
-Egress hold                 1.0 ns after ``egr_clk``     +0.177 ns  fast, ``egr_data[8]``
-``egr_fp`` setup and hold   as the egress data           +2.040 ns  slow (hold +0.216 ns,
+Ingress setup               valid 5.8 ns after ``lclk``  +2.166 ns  slow, ``ing_data[12]``
+Ingress hold                held 1.0 ns after ``lclk``   +0.344 ns  slow, ``ing_data[29]``
+Egress setup                5.1 ns before ``egr_clk``    +0.478 ns  slow, ``egr_data[21]``
+Egress hold                 1.0 ns after ``egr_clk``     +0.161 ns  fast, ``egr_data[0]``
+``egr_fp`` setup and hold   as the egress data           +1.988 ns  slow (hold +0.226 ns,
                                                                     fast)
-``spi_mosi`` setup          valid 40 ns after the        +3.557 ns  slow
+``spi_mosi`` setup          valid 40 ns after the        +3.938 ns  slow
                             falling edge
-``spi_cs_n`` to the shift   valid 40 ns after the        +3.404 ns  slow
+``spi_cs_n`` to the shift   valid 40 ns after the        +3.674 ns  slow
 logic                       falling edge
-``spi_cs_n`` hold           held 0 ns                    +0.416 ns  fast
-``spi_miso`` setup          40 ns before the rising      +0.661 ns  slow, 8 pF
+``spi_cs_n`` hold           held 0 ns                    +0.324 ns  fast
+``spi_miso`` setup          40 ns before the rising      +0.565 ns  slow, 8 pF
                             edge at the master
-``irq_n``                   9.6 ns from its register     +1.132 ns  slow, 8 pF
+``irq_n``                   9.6 ns from its register     +1.137 ns  slow, 8 pF
 ==========================  ===========================  =========  =====================
 
 The hold margins of both buses are small, and the card must not eat them. On the egress side
@@ -170,15 +170,16 @@ Chains    Clock         Scan inputs                    Scan outputs             
 15        ``spi_sclk``  ``ing_data[15]``               ``egr_data[15]``               71
 ========  ============  =============================  =============================  ========
 
-The chain lengths are those of the release 1.0 layout, in which ``scripts/scan_shift.sh``
-flushed a pattern through every chain of the routed netlist. The MISO register, clocked on the
+The chain lengths are those of the release 1.1 layout (run ``2026-12-25_signoff_release_1_1``),
+in which ``scripts/scan_shift.sh`` flushed a pattern through every chain of the routed netlist.
+The MISO register, clocked on the
 falling edge, is in no chain. A full load takes 569 shifts (22.8 us).
 The flow writes the order of each chain to ``3_scan_chains.txt`` among its reports.
 
 The tester drives the scan inputs at most 10 ns after the rising edge of the chain's clock and
 samples the scan outputs with 10 ns of setup, as the shift constraints assume. In shift mode
-the setup margin is +0.577 ns (``rst_n`` recovery at the slow corner) and the hold margin
-+0.050 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
+the setup margin is +0.548 ns (``rst_n`` recovery at the slow corner) and the hold margin
++0.032 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
 
 Capture is a timed mode of its own: ``test_mode`` high, ``scan_en`` low and every clock at
 40 ns. The tester changes its inputs between 1 ns and 10 ns after a clock edge and samples the
@@ -188,7 +189,7 @@ outputs 10 ns before the next edge. Every bus input is timed against ``lclk``, s
 pulse one clock domain per capture, never both sides of a crossing, and hold ``rst_n`` high
 through a capture, because ``rst_n`` then drives every asynchronous reset directly.
 
-In run ``2026-12-25_layout_1_1`` capture met setup by +0.548 ns and hold by +0.032 ns at
+In run ``2026-12-25_signoff_release_1_1`` capture met setup by +0.548 ns and hold by +0.032 ns at
 every corner. Its port margins (``scripts/port_margins.sh`` with the capture constraints) are
 at least +0.344 ns of ingress hold at the slow corner and +1.460 ns of SPI input hold at the
 fast corner.
@@ -200,14 +201,14 @@ Power
 =====
 
 On the bench's workload (full load on all four ports with multicast and a page swap), the chip
-draws an estimated 171.7 mW at the typical corner: 77.1 mW in the pads, 48.6 mW in the SRAMs
-and 23.0 mW in the clock trees. The activity comes from a
-simulation without cell delays, so glitch power is left out. The SRAM share rests on the kit's
+draws an estimated 174.1 mW at the typical corner: 77.1 mW in the pads, 48.6 mW in the SRAMs
+and 24.7 mW in the clock trees (run ``2026-12-25_signoff_release_1_1``). The activity comes
+from a simulation without cell delays, so glitch power is left out. The SRAM share rests on the kit's
 SRAM Liberty at the typical corner.
 
 Decap fills the free row space ahead of detailed routing, apart from a few sites in each gap
 and the SRAM pin channels, which are kept for hold buffers and antenna diodes. Run
-``2026-12-25_layout_1_1`` holds 111,496 decap cells (109,112 ``sg13g2_decap_8`` and 2,384
+``2026-12-25_signoff_release_1_1`` holds 111,496 decap cells (109,112 ``sg13g2_decap_8`` and 2,384
 ``sg13g2_decap_4``), about 3.9 nF between VDD and VSS at the typical corner, from an ngspice
 run of the kit's cell netlists (``scripts/decap_cap.sh``). A metal-only change must remove
 neither decap nor fill.
@@ -243,8 +244,8 @@ File                                   Contents
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
 pad-to-package map is generated from the same database by ``scripts/pinmap.py``. The views and the map of
-release 1.0 were built from the database of run ``2026-12-24_signoff_release_1_0``, and the
-views check read all 11 files back. Each Liberty model is written in a session that loads
+release 1.1 were built from the database of run ``2026-12-25_signoff_release_1_1``, and the
+views check read all 12 files back. Each Liberty model is written in a session that loads
 only its own corner.
 
 .. BEGIN spare cells, generated by scripts/spare_table.tcl. Edit the script, not this section.
@@ -259,9 +260,9 @@ centre is that of the box around its cells, in micrometres from the lower left c
 die.
 
 The table is generated by ``scripts/spare_table.tcl`` from the final database of run
-``2026-12-25_layout_1_1``. The script stops with an error if a cluster is incomplete, a tie cell
-is missing or a flop's clock does not lead through buffers, inverters and delay cells to a clock
-pad.
+``2026-12-25_signoff_release_1_1``. The script stops with an error if a cluster is incomplete, a
+tie cell is missing or a flop's clock does not lead through buffers, inverters and delay cells
+to a clock pad.
 
 =======  ==============  ===================================================================================  ==========
 Cluster  Centre (um)     Cells                                                                                Flop clock
@@ -348,24 +349,30 @@ um2 (0.38% of the core area).
 What is signed off
 ==================
 
-Release 1.0 (commit 76523a9) is signed off. Run ``2026-12-24_signoff_release_1_0`` rebuilt the
-chip from a clean checkout and read SIGNOFF PASS, with 28 checks passed, among them DRC (863
-rules and density), LVS, antenna, gate-level simulation, the RTL match, equivalence of the final
-and the synthesized netlists, clock-domain crossings, clocks, electrical limits, power and static
-drop. The project's own checks (scan shift, four-state reset, LCLK tree, targets), the views
-check and the pin map passed in the same run. Setup is met in both modes at every corner
-(+0.564 ns in functional mode, +0.577 ns in shift mode), and hold by at least +0.050 ns.
+Release 1.1 (commit c1c1081) is signed off. Run ``2026-12-25_signoff_release_1_1`` rebuilt the
+chip from a clean checkout and read SIGNOFF PASS under the release bars, with 30 checks passed,
+among them the comparison with the specification's limits, DRC and density, LVS, antenna,
+gate-level simulation, the RTL match, equivalence of the final and the synthesized netlists,
+clock-domain crossings, clocks, electrical limits, power, static drop and the comparison of the
+main figures with the recorded ones. The project's own checks (scan shift, four-state reset,
+LCLK tree, targets), the views check, the pin map, the spare-cell table and the base digest
+passed in the same run. Setup is met in all three modes at every corner (+0.505 ns in
+functional mode, +0.548 ns in shift and capture), and hold by at least +0.032 ns. Release 1.0
+(commit 76523a9, run ``2026-12-24_signoff_release_1_0``) was signed off before it.
 
-A stricter copy of the kit's antenna deck, which credits no driver's diffusion, marks three nets
-that end on gates inside SRAM ``eb2`` at ratios of 216.0, 209.0 and 207.8 against 200. On the
-1.1 layout of run ``2026-12-25_layout_1_1`` it marks two nets into SRAM ``eb1`` at 208.4 and
-208.5. Sign-off's antenna check reads the SRAMs' gate areas from their LEFs but credits the
-driver's diffusion, so it passes these nets, and they were not repaired.
+A stricter copy of the kit's antenna deck, which credits no driver's diffusion, marks two nets
+on the release 1.1 layout, each ending on two gates inside SRAM ``eb1``, at ratios of 208.4 and
+208.5 against 200. Sign-off's antenna check reads the SRAMs' gate areas from their LEFs but
+credits the driver's diffusion, so it passes these nets, and they were not repaired. The
+sign-off tool's notes for this kit let such a count stand up to 220.
 
 Sign-off also leaves these out, as its notes on that run say:
 
 - DRC and LVS treat the SRAMs, the pad cells, the corner and filler cells and the bond pads as
-  the kit's black boxes.
+  the kit's black boxes. DRC does not count the 1,206 markers inside them where a bond pad
+  meets its I/O cell.
+- The kit's optional extra DRC rules were not run, as sign-off leaves them out for a design of
+  over 10,000 cells.
 - Extraction is nominal, and its slow and fast corners scale the capacitance by 1.12 and 0.88.
 - The SRAM timing at the fast corner uses the kit's fast SRAM model, which is characterized at
   -55 C rather than the corner's -40 C.

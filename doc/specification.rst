@@ -621,31 +621,32 @@ Margins
 -------
 
 The margins below are the smallest slacks of each port group in functional mode, on sign-off's
-extraction of run ``2026-12-24_signoff_release_1_0`` (setup at the slow corner, hold at the
-corner named). Each port keeps that margin, and the rest of its budget goes to the pads, the clock
-insertion, the wire to the register and, on the egress and ingress buses, the delay cells
-added for hold.
+layout and extraction of run ``2026-12-25_signoff_release_1_1`` (``scripts/port_margins.sh``,
+one corner to a session, setup at the slow corner, hold at the corner named). Each port keeps
+that margin, and the rest of its budget goes to the pads, the clock insertion, the wire to the
+register and, on the egress and ingress buses, the delay cells added for hold.
 
 ===========================  ===========  ==============  =========================================
 Port group                   Setup        Hold            Where the rest of the budget goes
 ===========================  ===========  ==============  =========================================
-Ingress bus (``ing_data``)   +1.561 ns    +0.630 ns slow  input pad, hold delay cells, LCLK insertion
-Egress bus (``egr_data``)    +0.564 ns    +0.177 ns fast  data delay cells for hold, output pad into
+Ingress bus (``ing_data``)   +2.166 ns    +0.344 ns slow  input pad, hold delay cells, LCLK insertion
+Egress bus (``egr_data``)    +0.478 ns    +0.161 ns fast  data delay cells for hold, output pad into
                                                           10 pF against ``egr_clk``'s pad
-``egr_fp``                   +2.040 ns    +0.216 ns fast  as the egress bus
-``spi_miso`` (8 pF)          +0.661 ns    none binding    ``spi_sclk`` pad and tree, falling-edge
+``egr_fp``                   +1.988 ns    +0.226 ns fast  as the egress bus
+``spi_miso`` (8 pF)          +0.565 ns    not binding     ``spi_sclk`` pad and tree, falling-edge
                                                           launch, output pad into 8 pF
-``irq_n`` (8 pF)             +1.132 ns    none binding    CCLK insertion, output pad into 8 pF
+``irq_n`` (8 pF)             +1.137 ns    none            CCLK insertion, output pad into 8 pF
                                                           (``set_max_delay`` 9.6 ns)
-``spi_mosi``                 +3.557 ns    none binding    input pad and the ``spi_sclk`` tree
-``spi_cs_n``                 +3.404 ns    +0.416 ns fast  input pad, reset distribution of the SPI
+``spi_mosi``                 +3.938 ns    not binding     input pad and the ``spi_sclk`` tree
+``spi_cs_n``                 +3.674 ns    +0.324 ns fast  input pad, reset distribution of the SPI
                                                           slave
 ===========================  ===========  ==============  =========================================
 
-At 10 pF the clean-checkout run had ``spi_miso`` at +0.318 ns and ``irq_n`` at +0.718 ns; the
-8 pF of the board gives them about 0.34 ns and 0.41 ns more. The egress setup margin is the
-thinnest, because the data delay cells that hold needs at the fast corner cost about twice as
-much at the slow one.
+The SPI hold margins marked as not binding exceed 50 ns, since data and clock are launched on
+opposite edges of a 100 ns clock. The egress setup margin is the thinnest, because the data
+delay cells that hold needs at the fast corner cost about twice as much at the slow one. The
+ingress hold margin is smallest at the slow corner, because the LCLK insertion grows more from
+the fast to the slow corner than the input pad and its delay cells do.
 
 Floorplan
 =========

@@ -163,7 +163,7 @@ cell-count:
 # runs/layout.png is the flow's final picture of the routed chip, scaled
 # down with ImageMagick.
 layout-picture: $(STAMPS)/finish.done
-	convert $(REPORTS)/final_all.webp.png -resize 480x $(COLESBERG_ROOT)/runs/layout.png
+	convert $(REPORTS)/final_all.webp.png -resize 480x -strip -colors 128 $(COLESBERG_ROOT)/runs/layout.png
 
 clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(STAMPS)

@@ -167,3 +167,13 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed, LVS 28 of 28
      - 34,739 cells, 0.708 mm2, 52.7%; 111,496 decap
+   * - ``2026-12-25_signoff_release_1_1``
+     - c1c1081
+     - ``make signoff --release`` from a clean checkout beside the project: SIGNOFF PASS with lock
+       and record compared, own checks, views, pin map, spare table and base digest passed
+     - +0.505
+     - 0
+     - +0.032 (fast)
+     - 0
+     - passed, LVS 28 of 28
+     - 34,739 cells, 0.708 mm2, 52.7%; base digest equal to ``2026-12-25_layout_1_1``

@@ -20,7 +20,7 @@ proc worst {delay args} {
   foreach path [find_timing_paths -path_delay $delay {*}$args -group_path_count 1 -sort_by_slack] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
-      set worst [list $slack [get_full_name [get_property $path endpoint]]]
+      set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
   }
   return $worst
@@ -37,11 +37,11 @@ foreach {name direction ports delays} {
   spi_cs_n from {spi_cs_n} {max min}
 } {
   foreach delay $delays {
-    lassign [worst $delay -$direction [get_ports $ports]] slack pin
+    lassign [worst $delay -$direction [get_ports $ports]] slack start end
     if {$slack eq ""} {
       puts "FAIL port_margins: no $delay path $direction $name at $corner"
       exit 1
     }
-    puts [format "PORT %s %s %s %.3f %s" $corner $name $delay $slack $pin]
+    puts [format "PORT %s %s %s %.3f %s -> %s" $corner $name $delay $slack $start $end]
   }
 }

@@ -10,21 +10,22 @@ sent out on four egress buses with a forwarded clock. The chip is one flat IHP S
 
 ![Routed chip](runs/layout.png)
 
-**Status.** Release 1.0 (commit 76523a9) is **signed off**: one `make signoff` from a clean
-checkout (run `2026-12-24_signoff_release_1_0`) read **SIGNOFF PASS**. Release 1.1 keeps the RTL
-of 1.0 and adds spare cells, decap, run-time SRAM LEF copies and a timed scan-capture mode. Its
-development run `2026-12-25_layout_1_1` (commit 36de0a9, with the tie-net names of d0c8a70, record
-in `runs/`) read **SIGNOFF PASS** in func, shift and capture at every corner, with the lock
-compared, and renewed `runs/signoff.csv`. **Open:** the release 1.1 run, a clean-checkout `make
-signoff` with `--release`, has not been made, so 1.1 is not signed off. The die is
-2584.8 x 3900 um (10.08 mm2), with a core of 1804.8 x 3118.5 um at 52.7% routed utilization.
+**Status.** Release 1.1 (commit c1c1081) is **signed off**: one `make signoff` from a clean
+checkout beside the project, with sign-off's release bars (run `2026-12-25_signoff_release_1_1`),
+read **SIGNOFF PASS** in func, shift and capture at every corner, with the specification's
+limits and the recorded figures compared, and every own check passed. It keeps the RTL of
+release 1.0 and adds spare cells, decap, run-time SRAM LEF copies and a timed scan-capture mode.
+Release 1.0 (commit 76523a9) was signed off before it. The die is 2584.8 x 3900 um
+(10.08 mm2), with a core of 1804.8 x 3118.5 um at 52.7% routed utilization. **Open:** no test
+patterns are delivered, since no ATPG tool is on the machine. The other known weaknesses are
+listed under Release 1.1.
 
 ## Targets and measured results
 
-Figures come from run `2026-12-25_layout_1_1` (`runs/2026-12-25_layout_1_1.rst`) unless marked
-1.0, which are from the release 1.0 run. SRAM timing rests on the kit's Liberty at each corner;
-the fast corner uses the kit's -55 C SRAM view. Port margins are from `scripts/port_margins.sh`
-on the run's layout and extraction.
+Figures come from run `2026-12-25_signoff_release_1_1` (`runs/2026-12-25_signoff_release_1_1.rst`)
+at commit c1c1081. SRAM timing rests on the kit's Liberty at each corner; the fast corner uses
+the kit's -55 C SRAM view. Port margins are from `scripts/port_margins.sh` on the run's layout
+and extraction.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -40,7 +41,7 @@ on the run's layout and extraction.
 | Clock-pin slew | at most 150 ps at typical | 88.9 ps worst of 5776 pins | met |
 | Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.268 ns lclk (func), 0.841 ns cclk (shift, capture) | met |
 | Fanout | at most 8 | 8 worst | met |
-| Antenna | ratio at most 200 | no net over (sign-off); 2 SRAM-input nets at 208.4 and 208.5 under a stricter deck | met |
+| Antenna | ratio at most 200 | no net over (sign-off); 2 SRAM-input nets at 208.4 and 208.5 under a stricter deck outside sign-off | met |
 | LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 2.874 ns and 0.396 ns at slow (`scripts/lclk_tree.tcl`) | met |
 | Core utilization | 52% | 52.7% routed (spares included, decap and fill left out) | met |
 | Spare cells | about 60 clusters | 72 clusters: 720 gates, 144 flops, 1008 ties, 21,424 um2 | met |
@@ -54,14 +55,24 @@ on the run's layout and extraction.
 The power figure is an estimate: its activity comes from a simulation without cell delays,
 so glitch power is left out.
 
-## Release 1.1 (in progress)
+## Release 1.1
 
-- RTL and bench unchanged from 76523a9 (`git diff 76523a9 HEAD -- rtl/ tb/` is empty).
+- Commit c1c1081, run `2026-12-25_signoff_release_1_1`: SIGNOFF PASS from a clean checkout with
+  `--release` (30 checks passed, the specification's limits and the recorded figures among
+  them). Its run record sets every figure beside release 1.0's. Later commits change only
+  documents, tests, the port-margin script and the picture rule.
+- To build it: `git checkout c1c1081` in a clean clone, then
+  `make signoff JOBS=8 SIGNOFF_RECORD=--release` with an empty `build/` (2 h 13 min on 12 cores),
+  and `make base-compare RECORD=...`, naming this branch's
+  `runs/2026-12-25_base_digest_release_1_1.txt`, to compare the tool versions, base layers and
+  instances with the release. The development run
+  `2026-12-25_layout_1_1` gave the same digests.
+- RTL and bench unchanged from 76523a9 (`git diff 76523a9 c1c1081 -- rtl/ tb/` is empty).
 - Spare cells: 72 clusters made after global placement on a 125 um lattice, denser in the
   centre strip and the SPI area, each of ten gates with their own tie cells and two flops on the
   local clock tree. `doc/integration.rst` holds the table, written by `make spare-table`.
-- Decap before detailed routing; the ECO stage refills plain fill only (111,496 decap cells
-  before and after it).
+- Decap is placed before detailed routing, and the ECO stage refills plain fill only (111,496
+  decap cells before and after it).
 - SRAM LEF copies: made at build time by `flow/colesberg/sram_lef.py` and named in the
   sign-off configuration. The kit's LEFs already give every SRAM input a gate area, so the
   copies equal them.
@@ -69,11 +80,14 @@ so glitch power is left out.
   No ATPG tool is on the machine, so **no test patterns are delivered**.
 - Reproducibility: `make base-digest` prints the tool and kit versions and date-free digests
   of the base layers and the instances; `make base-compare RECORD=...` fails on any difference.
-- Open: the release run (clean checkout beside the project, `--release`); a stricter antenna
-  deck, outside sign-off, marks two nets into SRAM `eb1` at 208.4 and 208.5 against 200; one of
-  20,580 RTL compare points rests on random cycles.
-- The development run's database had its spare tie nets renamed by a one-off script before
-  its final sign-off run (the flow now names them so); see the record.
+- Known weaknesses:
+  - A stricter antenna deck, outside sign-off, marks two nets into SRAM `eb1` at 208.4 and
+    208.5 against 200. They were not repaired. The sign-off tool's notes for this kit let up to
+    220 stand on that count.
+  - One of 20,580 RTL compare points rests on random cycles rather than a proof.
+  - The netlists are compared with the test inputs at 0 only.
+- `doc/pinmap.rst`, the specification's port margins and the integration notes' figures come
+  from this run.
 
 ## Release 1.0
 
@@ -84,7 +98,6 @@ so glitch power is left out.
 - Sign-off reads the SRAMs, pads, corner and filler cells and bond pads as black boxes in DRC
   and LVS, and its extraction is nominal with 1.12 and 0.88 capacitance scaling at the slow
   and fast corners.
-- `doc/pinmap.rst` and the specification's port margins come from this run.
 
 ## Using the repository
 
