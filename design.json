@@ -78,7 +78,8 @@
       "+test=page_sel",
       "+test=secded",
       "+test=spi",
-      "+test=core_reset_swap"
+      "+test=core_reset_swap",
+      "+test=cm_ce_irq"
     ]
   },
   "spec": "doc/specification.rst",

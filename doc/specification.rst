@@ -858,7 +858,7 @@ test=secded            corrected and uncorrectable ICM and ECM words injected wi
 test=spi               registers, standby CM access, the first transfer after reset, ``rst_n``
                        rising inside a transfer, refused access while a swap is pending
 test=core_reset_swap   soft core reset in the row between the ICM and the ECM swap
-test=cm_ce_irq         release 1.2 only: corrected ICM and ECM words set CM_CE and drive ``irq_n``
+test=cm_ce_irq         corrected ICM and ECM words set CM_CE and drive ``irq_n``
                        through IRQ_EN bit 5, then the recovery sequence, after which CM_CE stays
                        clear
 =====================  =========================================================================

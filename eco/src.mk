@@ -1,14 +1,17 @@
-# RELEASE 1.2 SOURCES
-# build/eco/src holds rtl/ and tb/ with the patches of the change applied. It is made again when a
+# SOURCES OF A METAL-ONLY CHANGE
+# build/eco/src holds rtl/ and tb/ with the patches of the change named by ECO_NAME (a folder under eco/)
+# applied. It is made again when a
 # patch or a source changes, and left alone otherwise, so that the bench is not rebuilt for nothing.
 ECO_SRC     := build/eco/src
-ECO_PATCHES := eco/cm_ce_irq/rtl.patch eco/cm_ce_irq/tb.patch
+ECO_NAME    ?=
+ECO_PATCHES  = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 ECO_INPUTS   = $(ECO_PATCHES) $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*)) tb/models.f eco/src.mk
 
 .PHONY: eco-src sim-eco reset-4state-eco
 
 # A patch that needs an offset or fuzz to apply fails too, since the change is reviewed line by line.
 eco-src:
+	@test -n "$(ECO_NAME)" && test -n "$(ECO_PATCHES)" || { echo "FAIL eco-src: name a change with patches, ECO_NAME=<folder under eco/>"; exit 1; }
 	@digest=$$(sha256sum $(ECO_INPUTS) | sha256sum | cut -d ' ' -f 1); \
 	if [ -d $(ECO_SRC) ] && [ "$$digest" = "$$(cat $(ECO_SRC).digest 2>/dev/null)" ]; then \
 	  echo "eco-src: $(ECO_SRC) is up to date"; exit 0; \
@@ -31,13 +34,13 @@ eco-src:
 	echo "eco-src: $(ECO_SRC) made from $(ECO_PATCHES)"
 
 # SIMULATION OF THE PATCHED COPY
-# The runs are those of design_eco.json. ECO_RTL=rtl runs the patched bench on the release 1.1 RTL.
+# The runs are those of design.json. ECO_RTL=rtl runs the patched bench on the unpatched RTL.
 ECO_RTL   ?= $(ECO_SRC)/rtl
 ECO_BUILD ?= build/eco/sim/$(subst /,-,$(ECO_RTL))
 ECO_JOBS  ?= 4
 
 sim-eco: eco-src
-	@runs=$$(sed -n 's/.*"+test=\([a-z0-9_]*\)".*/\1/p' design_eco.json | tr '\n' ' '); \
+	@runs=$$(sed -n 's/.*"+test=\([a-z0-9_]*\)".*/\1/p' design.json | tr '\n' ' '); \
 	packages=$$(grep -l '^package' $(ECO_RTL)/*.sv | tr '\n' ' '); \
 	units=$$(ls $(ECO_RTL)/*.sv | grep -v -x -F "$$(printf '%s\n' $$packages $(ECO_RTL)/colesberg_chip.sv)" | tr '\n' ' '); \
 	models=$$(sed -e 's|$${PDK_ROOT}|$(PDK_ROOT)|' -e 's|^tb/|$(ECO_SRC)/tb/|' $(ECO_SRC)/tb/models.f | tr '\n' ' '); \

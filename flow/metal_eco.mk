@@ -1,8 +1,8 @@
-# METAL-ONLY ECO ON THE 1.1 BASE
+# METAL-ONLY ECO ON THE RELEASED BASE
 # Included by flow/flow.mk. The ECO is a flow variant beside the base: it
 # starts from the base's 6_final.odb, edits only the patch's nets on the
 # spare cells, routes those nets alone and finishes as the base does.
-ECO_NAME ?= cm_ce_irq
+ECO_NAME ?=
 ECO_PATCH = $(COLESBERG_ROOT)/eco/$(ECO_NAME)/edit.tcl
 ECO_SOURCES ?= $(COLESBERG_ROOT)/build/eco/src/rtl
 ECO_VERILOG = $(sort $(wildcard $(ECO_SOURCES)/*.sv))
@@ -15,7 +15,7 @@ ECO_TCL = $(TCL)/metal_eco
 BASE_RESULTS = $(BUILD)/results/ihp-sg13g2/colesberg/base
 BASE_GDS = $(BASE_RESULTS)/colesberg_final.gds
 BASE_STAMPS = $(BUILD)/stamps
-BASE_RECORD ?= $(COLESBERG_ROOT)/runs/2026-12-25_base_digest_release_1_1.txt
+BASE_RECORD ?= $(COLESBERG_ROOT)/runs/base_digest_release_1_3.txt
 
 .PHONY: eco-synth eco-base-check eco-edit eco-route eco-finish eco-final-gds metal-eco eco-pictures
 
@@ -27,7 +27,8 @@ eco_stamp = sh $(COLESBERG_ROOT)/flow/stamp.sh $(ECO_STAMPS) $(1) $(FLOW_CONFIG)
 ECO_SYNTH_FILES = $(ECO_VERILOG) $(TCL)/synth.tcl $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
 
 $(ECO_STAMPS)/synth.inputs: FORCE
-	@test -n "$(ECO_VERILOG)" || { echo "no patched RTL in $(ECO_SOURCES): run make eco-src"; exit 1; }
+	@test -n "$(ECO_NAME)" || { echo "name the change: ECO_NAME=<folder under eco/>"; exit 1; }
+	@test -n "$(ECO_VERILOG)" || { echo "no patched RTL in $(ECO_SOURCES): run make eco-src ECO_NAME=$(ECO_NAME)"; exit 1; }
 	@$(call eco_stamp,synth,$(ECO_RESULTS)/1_2_yosys.v,$(ECO_SYNTH_FILES))
 
 $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.inputs $(SRAM_LEFS)
@@ -36,7 +37,7 @@ $(ECO_STAMPS)/synth.done: $(ECO_STAMPS)/synth.inputs $(SRAM_LEFS)
 	cp $< $@
 
 # BASE CHECK
-# The rebuilt base must equal the 1.1 release in tool versions, base layers
+# The rebuilt base must equal the released base in tool versions, base layers
 # and instances before anything is edited.
 $(ECO_STAMPS)/base.inputs: $(BASE_STAMPS)/final_gds.done FORCE
 	@$(call eco_stamp,base,$(ECO_STAMPS)/base.done,$(BASE_RESULTS)/6_final.odb $(BASE_GDS) $(BASE_RECORD) \

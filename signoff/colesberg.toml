@@ -138,3 +138,10 @@ scheme = "other"
 from = ["u_core.spi_block"]
 to = ["u_core.u_spi_slave.transfer_valid"]
 reason = "the block flag changes only while spi_cs_n is high or rst_n holds the SPI logic in reset, so it is stable at the first spi_sclk edge of a transfer, where it is sampled"
+
+# FAULTS
+# A corrected connection-memory word that never sets CM_CE must fail the bench.
+[[fault]]
+name = "cm_ce_never_set"
+build = '''sed -i "s/count_event\[0\] | count_event\[2\]/1'b0/" rtl/colesberg_regfile.sv && grep -q "{1'b0, irq_event}" rtl/colesberg_regfile.sv'''
+fails = "bench"

@@ -28,7 +28,7 @@ module colesberg_reset_tb;
   integer      cycle = 0;
   integer      faults = 0;
   integer      fp_seen = 0;
-  reg   [7:0]  id_read = 8'h00;
+  reg   [7:0]  read_value = 8'h00;
 
   colesberg_chip dut (
     .lclk      (lclk),
@@ -102,18 +102,19 @@ module colesberg_reset_tb;
   end
 
   // SPI TRANSFERS, MODE 0
-  task spi_read_id;
-    reg [31:0] command;
-    integer    index;
+  task spi_read;
+    input [7:0] address;
+    reg   [31:0] command;
+    integer      index;
     begin
-      command = {8'h03, 16'h0000, 8'h00};
+      command = {8'h03, 8'h00, address, 8'h00};
       spi_cs_n = 1'b0;
       for (index = 0; index < 40; index = index + 1) begin
         #20;
         spi_mosi = index < 32 ? command[31 - index] : 1'b0;
         #30;
         spi_sclk = 1'b1;
-        if (index >= 32) id_read[39 - index] = spi_miso;
+        if (index >= 32) read_value[39 - index] = spi_miso;
         #50;
         spi_sclk = 1'b0;
       end
@@ -173,13 +174,33 @@ module colesberg_reset_tb;
     rst_n = 1'b1;
     #200;
     repeat (2) begin
-      spi_read_id;
-      if (id_read !== 8'hC5) begin
+      spi_read(8'h00);
+      if (read_value !== 8'hC5) begin
         faults = faults + 1;
-        $display("%t  ID reads %h after reset", $realtime, id_read);
+        $display("%t  ID reads %h after reset", $realtime, read_value);
       end
       #200;
     end
+
+    // REV, IRQ_STATUS and IRQ_EN
+    spi_read(8'h01);
+    if (read_value !== 8'h02) begin
+      faults = faults + 1;
+      $display("%t  REV reads %h after reset", $realtime, read_value);
+    end
+    #200;
+    spi_read(8'h06);
+    if (read_value !== 8'h00) begin
+      faults = faults + 1;
+      $display("%t  IRQ_STATUS reads %h after reset", $realtime, read_value);
+    end
+    #200;
+    spi_read(8'h07);
+    if (read_value !== 8'h00) begin
+      faults = faults + 1;
+      $display("%t  IRQ_EN reads %h after reset", $realtime, read_value);
+    end
+    #200;
     spi_write_idle(IDLE_VALUE);
     idle_from = cycle + 20;
     wait (cycle == CYCLES);

@@ -4,7 +4,7 @@ PLUSARGS  ?=
 CHIP      ?= rtl/colesberg_chip.sv
 JOBS      ?= 4
 
-RUNS := workload powerup resets reset_cdc line_reset skew page_sel secded spi core_reset_swap
+RUNS := workload powerup resets reset_cdc line_reset skew page_sel secded spi core_reset_swap cm_ce_irq
 
 MODELS := $(shell sed 's|$${PDK_ROOT}|$(PDK_ROOT)|' tb/models.f)
 PACKAGES := $(shell grep -l '^package' rtl/*.sv)

@@ -13,6 +13,7 @@ cases=tests/cases/checks
 
 total=0
 missed=0
+not_run=
 
 # A case is met when the check exits nonzero, prints its own FAIL verdict
 # and a line that matches the expected reason; that line is shown.
@@ -280,8 +281,13 @@ expect base_digest topmetal2_moved "$verdict" '^layer 134/0 +TopMetal2\.drawing 
 
 # ECO CHECK
 # The metal-only change's check of its spliced database runs as the flow runs
-# it, on derived databases, and is judged by its PASS line.
+# it, on derived databases, and is judged by its PASS line. It needs a build of
+# a metal-only change; without one its two cases are listed as not run.
 dir=$work/eco_check
+if [ ! -f "$build/flow/results/ihp-sg13g2/colesberg/eco/5_eco_spliced.odb" ]; then
+  echo "NOT RUN eco_check short, no_wire: no metal-only change in $build"
+  not_run=2
+else
 derive eco_check env ECO_RESULTS="$build/flow/results/ihp-sg13g2/colesberg/eco" CASES_DIR="$dir" \
   openroad -no_init -no_splash -exit $cases/eco_check/perturb_spliced.tcl
 verdict='^ECO CHECK FAIL'
@@ -295,9 +301,10 @@ run_eco_check() {
 }
 expect eco_check short "$verdict" '^rule violations in .* um: [1-9]' run_eco_check "$dir/short"
 expect eco_check no_wire "$verdict" '^touched nets without a wire: 1$' run_eco_check "$dir/no_wire"
+fi
 
 if [ "$missed" -eq 0 ]; then
-  echo "BAD INPUTS PASS: all $total cases fail as expected"
+  echo "BAD INPUTS PASS: all $total cases fail as expected${not_run:+ ($not_run not run, listed above)}"
   exit 0
 fi
 echo "BAD INPUTS FAIL: $missed of $total cases or derivations not as expected"

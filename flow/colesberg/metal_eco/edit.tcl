@@ -1,5 +1,5 @@
 # Sourced by the patch's own edit script: the queries and edits that every
-# metal-only patch on the 1.1 base takes. No cell is added, removed, moved or
+# metal-only patch on the released base takes. No cell is added, removed, moved or
 # resized. Each net whose pins change is recorded in ::eco_touched, and each
 # existing net that takes a new load in ::eco_tapped.
 

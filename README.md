@@ -10,7 +10,11 @@ sent out on four egress buses with a forwarded clock. The chip is one flat IHP S
 
 ![Routed chip](runs/layout.png)
 
-**Status.** Release 1.2 (commit acd48fe) is **signed off**. It is a metal-only revision of
+**Status.** main holds the work toward release 1.3, a full-layer respin with the function and
+register map of 1.2 and fewer SRAM accesses. Its sources already hold the 1.2 change as ordinary
+RTL and bench (bit 5 of IRQ_STATUS and IRQ_EN are now scan flops), and `make signoff` builds it
+as `colesberg`. Nothing of 1.3 is signed off yet; the figures below are still those of 1.2.
+Release 1.2 (commit acd48fe) is **signed off**. It is a metal-only revision of
 release 1.1 that adds an interrupt on corrected connection-memory words (IRQ_STATUS and IRQ_EN
 bit 5, CM_CE) and reads REV 0x02. Its release run `2026-12-25_signoff_release_1_2`, one
 `make signoff` from a clean checkout beside the project with sign-off's release bars, rebuilt
@@ -160,23 +164,31 @@ so glitch power is left out.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: bench and mutants by `signoff` for both configurations, unit tests, model check, SRAM model check, four-state reset simulation, flow to placement with its checks, `signoff --early` |
-| `make eco-src` | the patched copy of `rtl/` and `tb/` in `build/eco/src` (`make sim-eco` runs its bench) |
+| `make ci` | the test command that CI runs: bench, coverage and mutants by `signoff`, unit tests, model check, SRAM model check, four-state reset simulation, flow to placement with its checks, `signoff --early` |
 | `make sim` | every bench run with Verilator, with a summary line |
 | `make depths` | the skew and workload runs at ALIGN_DEPTH 24 and 48 |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement in `build/flow` |
-| `make signoff` | the whole flow of 1.1 to GDS, the metal-only change on it, a full `signoff` run of each, and on each the own checks (scan shift, four-state reset, LCLK tree, targets), the hand-off views, the pin map, the spare-cell table and the stricter antenna probe; the base digest of 1.1 and the kept-layer comparison of 1.2; a summary in `build/signoff/summary.txt` |
-| `make eco` | the metal-only change alone on a finished 1.1 build (`build/flow/results/ihp-sg13g2/colesberg/eco`) |
-| `make views` | hand-off views of the release 1.2 layout in `build/views` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) and their check; `LAYOUT=base` for 1.1 |
-| `make pinmap` | `doc/pinmap.rst` from the release 1.2 layout, compared with the committed map |
-| `make spare-table` | the spare-cell tables of `doc/integration.rst` from the release 1.2 layout |
-| `make eco-layers` | the 1.2 GDS against the 1.1 GDS on every layer outside Metal1 to Metal5 and Via1 to Via4 |
-| `make -f flow/flow.mk eco-pictures` | `runs/layout.png` and `runs/eco_closeup.png` from the change's layout |
+| `make signoff` | the whole flow to GDS, a full `signoff` run, the own checks (scan shift, four-state reset, LCLK tree, targets), the hand-off views, the pin map, the spare-cell table, the base digest and the stricter antenna probe; a summary in `build/signoff/summary.txt` |
+| `make views` | hand-off views of the final layout in `build/views` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) and their check |
+| `make pinmap` | `doc/pinmap.rst` from the final layout, compared with the committed map |
+| `make spare-table` | the spare-cell tables of `doc/integration.rst` from the final layout |
 | `make base-digest` | tool and kit versions and digests of the base layers and instances (`make base-compare RECORD=...` compares) |
+| `make eco ECO_NAME=...` | a metal-only change (patches and an edit script in `eco/NAME/`) on a finished build, with the library in `flow/metal_eco.mk` and `flow/colesberg/metal_eco/` |
 | `scripts/port_margins.sh` | worst margin of each port group in one mode, on a sign-off run's layout |
 | `scripts/antenna_strict.sh` | the stricter antenna count on the final GDS, a probe outside sign-off |
 | `make check-selftest` | every own check run on its bad inputs, after `make signoff` |
-| `make -f flow/flow.mk layout-picture` | `runs/layout.png` from the flow's final picture of the 1.1 layout (ImageMagick) |
+| `make -f flow/flow.mk layout-picture` | `runs/layout.png` from the flow's final picture (ImageMagick) |
+
+### Earlier releases
+
+Each release is built from its release commit in a clean clone, with an empty `build/` and
+`HOME`. Its `lock` check passes only against the locked files of that release.
+
+| Release | Commit | Command | Configuration |
+|---|---|---|---|
+| 1.2 | acd48fe | `make signoff JOBS=8` (1.1 rebuilt, then the metal-only change on it) | `colesberg` (1.1) and `colesberg_eco` (1.2) |
+| 1.1 | c1c1081 | `make signoff JOBS=8` | `colesberg` |
+| 1.0 | 76523a9 | `make signoff JOBS=8` | `colesberg` |
 
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
@@ -198,8 +210,8 @@ KLayout with the kit's decks, Python 3 (standard library only), and the IHP SG13
 | `tb/` | the top-level testbench, SRAM simulation models and `tb/pending` |
 | `model/` | the Python reference model and the case generator for `tests/cases/` |
 | `constraints/` | SDC for the functional, scan-shift and scan-capture modes |
-| `flow/` | the flow: `config.mk` by stage, `flow.mk`, `metal_eco.mk` for the metal-only change, and the Tcl library in `flow/colesberg/` |
+| `flow/` | the flow: `config.mk` by stage, `flow.mk`, `metal_eco.mk` for metal-only changes, and the Tcl library in `flow/colesberg/` |
 | `scripts/` | own checks: floorplan, LCLK tree, scan shift, targets, depths, four-state reset |
-| `signoff/` | the `signoff` configurations (`colesberg` for 1.1, `colesberg_eco` for 1.2) and the specification's limits |
-| `eco/` | the release 1.2 change: RTL and bench patches, the database edit script, `src.mk` |
+| `signoff/` | the `signoff` configuration `colesberg` and the specification's limits |
+| `eco/` | `src.mk`, which applies a metal-only change's patches to a copy of the sources |
 | `runs/` | the runs table, run records, report excerpts and the layout picture |
