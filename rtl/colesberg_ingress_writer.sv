@@ -1,4 +1,4 @@
-// Ingress bank writes: payload bytes of each port in column order, IDLE while the port is unlocked.
+// Ingress bank writes: payload bytes of each port collected into words, IDLE while the port is unlocked.
 module colesberg_ingress_writer (
   input  logic                  cclk,
   input  logic                  core_rst_n,
@@ -45,6 +45,9 @@ module colesberg_ingress_writer (
   // Byte p of the row goes to word p/4, lane p mod 4 of the half.
   logic [7:0] word;
   logic [1:0] lane;
+  logic       word_done;
+
+  assign word_done = payload_d && (lane == 2'd3);
 
   always_ff @(posedge cclk or negedge core_rst_n) begin
     if (!core_rst_n) begin
@@ -62,38 +65,43 @@ module colesberg_ingress_writer (
   end
 
   // BANK INPUT REGISTERS
-  // Address, lane and enable are equal for all banks. Each bank keeps its own copy beside it, and the
+  // Each byte is held in its lane of the bank's data register, and the word is written once, with
+  // every lane, at its fourth byte. A word cut short by a row start or a core reset is not written.
+  // Address and enable are equal for all banks. Each bank keeps its own copy beside it, and the
   // copies are kept so that synthesis does not merge them.
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    logic       wr_en_q;
-    logic [8:0] wr_addr_q;
-    logic [3:0] wr_lane_q;
-    logic [7:0] wr_byte_q;
+    logic        wr_en_q;
+    logic [8:0]  wr_addr_q;
+    logic [31:0] wr_data_q;
+    logic [7:0]  wr_byte;
+
+    assign wr_byte = align_locked[b] ? align_byte[b] : idle_byte;
 
     (* keep *)
     always_ff @(posedge cclk or negedge core_rst_n) begin
       if (!core_rst_n) begin
         wr_en_q <= 1'b0;
       end else begin
-        wr_en_q <= payload_d;
+        wr_en_q <= word_done;
       end
     end
 
     (* keep *)
     always_ff @(posedge cclk) begin
-      if (payload_d) begin
+      if (word_done) begin
         wr_addr_q <= {half_d, word};
-        wr_lane_q <= 4'b0001 << lane;
-        wr_byte_q <= align_locked[b] ? align_byte[b] : idle_byte;
+      end
+      for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
+        if (payload_d && lane == byte_lane[1:0]) begin
+          wr_data_q[8*byte_lane +: 8] <= wr_byte;
+        end
       end
     end
 
     assign ib_wr_en[b]   = wr_en_q;
     assign ib_wr_addr[b] = wr_addr_q;
-    assign ib_wr_data[b] = {4{wr_byte_q}};
-    for (genvar byte_lane = 0; byte_lane < 4; byte_lane++) begin : g_lane
-      assign ib_wr_mask[b][8*byte_lane +: 8] = {8{wr_lane_q[byte_lane]}};
-    end
+    assign ib_wr_data[b] = wr_data_q;
+    assign ib_wr_mask[b] = '1;
   end
 
 endmodule

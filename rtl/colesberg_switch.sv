@@ -62,10 +62,13 @@ module colesberg_switch (
   assign first_byte = icm_byte == 2'd0;
 
   for (genvar b = 0; b < 4; b++) begin : g_ingress_bank
-    logic [8:0] trib;
-    logic [8:0] rd_addr_q;
-    logic [1:0] lane_q;
-    logic       rd_en_q;
+    logic [8:0]      trib;
+    logic [8:0]      rd_addr_q;
+    logic [1:0]      lane_q;
+    logic            rd_en_q;
+    logic [3:0][1:0] source_q;
+    logic [3:0]      enable_q;
+    logic            taken;
 
     assign trib = icm_word[TRIB_PITCH*b +: 9];
 
@@ -76,6 +79,10 @@ module colesberg_switch (
         lane_q    <= trib[1:0];
       end else begin
         rd_addr_q <= {rd_addr_q[8], rd_addr_q[7:0] + 8'(BLOCK_WORDS)};
+      end
+      for (int q = 0; q < 4; q++) begin
+        source_q[q] <= icm_word[PORT_LSB + PORT_PITCH*q +: 2];
+        enable_q[q] <= icm_word[PORT_LSB + PORT_PITCH*q + ENABLE_BIT];
       end
     end
 
@@ -88,7 +95,18 @@ module colesberg_switch (
       end
     end
 
-    assign ib_rd_en[b]   = rd_en_q;
+    // READ ENABLE
+    // The bank is read only for a slot that some enabled egress field takes from it. The enable comes
+    // from this bank's own copy of the fields, not from the decoder, and an uncorrectable word still
+    // reads, since the crossbar sends the idle byte for it.
+    always_comb begin
+      taken = 1'b0;
+      for (int q = 0; q < 4; q++) begin
+        taken |= enable_q[q] && (source_q[q] == 2'(b));
+      end
+    end
+
+    assign ib_rd_en[b]   = rd_en_q && taken;
     assign ib_rd_addr[b] = rd_addr_q;
 
     // EDGES 3 AND 4 AT THE BANK, EDGE 5 AT THE CROSSBAR
@@ -158,29 +176,44 @@ module colesberg_switch (
   // EDGE 6 AT EACH EGRESS BANK
   // Slot i, byte k is written to word i, lane k of the half. Address, lane and enable are the same
   // for every bank, and each bank keeps its own copy.
+  // A slot that the port does not take gets the idle byte in lanes 0 to 2 with one write at byte 0,
+  // and no write at bytes 1 and 2. A slot whose byte 0 was taken writes the idle byte lane by lane.
   for (genvar q = 0; q < 4; q++) begin : g_egress_bank
     logic       wr_en_q;
     logic [9:0] wr_addr_q;
     logic [3:0] wr_lane_q;
     logic [7:0] wr_byte_q;
+    logic       idle_slot_q;
+    logic       taken;
+    logic       write;
+
+    assign taken = good_n[5] && enable_5[q];
+    assign write = valid_n[5] && (taken || byte_n[5] == 2'd0 || !idle_slot_q);
 
     (* keep *)
     always_ff @(posedge cclk or negedge core_rst_n) begin
       if (!core_rst_n) begin
-        wr_en_q <= 1'b0;
+        wr_en_q     <= 1'b0;
+        idle_slot_q <= 1'b0;
       end else begin
-        wr_en_q <= valid_n[5];
+        wr_en_q <= write;
+        if (byte_n[5] == 2'd0) begin
+          idle_slot_q <= valid_n[5] && !taken;
+        end
       end
     end
 
     (* keep *)
     always_ff @(posedge cclk) begin
-      wr_addr_q <= {half_n[5], slot_n[5]};
-      wr_lane_q <= 4'b0001 << byte_n[5];
-      if (good_n[5] && enable_5[q]) begin
-        wr_byte_q <= bank_byte_5[source_5[q]];
-      end else begin
-        wr_byte_q <= idle_byte;
+      if (write) begin
+        wr_addr_q <= {half_n[5], slot_n[5]};
+        if (taken) begin
+          wr_lane_q <= 4'b0001 << byte_n[5];
+          wr_byte_q <= bank_byte_5[source_5[q]];
+        end else begin
+          wr_lane_q <= (byte_n[5] == 2'd0) ? 4'b0111 : 4'b0001 << byte_n[5];
+          wr_byte_q <= idle_byte;
+        end
       end
     end
 
