@@ -46,12 +46,14 @@ proc flops {clock} {
 }
 set cclk_regs [flops cclk]
 set macros [get_cells -hierarchical *u_macro]
-set cm_regs [get_cells -hierarchical {*icm?.rd_data* *ecm?.rd_data*}]
+set cm_regs [get_cells -hierarchical {*u_cm_read.icm_raw* *u_cm_read.ecm_raw*}]
+set ingress_banks [get_cells -hierarchical {*ib?.u_macro}]
 
 worst "reg to reg, cclk" -from $cclk_regs -to $cclk_regs
 worst "SRAM read" -through [get_pins -of_objects $macros -filter "direction == output"]
 worst "SRAM inputs" -to [get_pins -of_objects $macros -filter "direction == input"]
 worst "CM word to the banks and crossbar" -from $cm_regs
+worst "ingress bank read enables" -to [get_pins -of_objects $ingress_banks -filter "name =~ B_?EN"]
 worst "ingress pads to registers" -from [get_ports {ing_data[*] ing_fp}]
 worst "registers to egress pads" -to [get_ports {egr_data[*] egr_fp}]
 worst "SPI inputs" -from [get_ports {spi_mosi spi_cs_n}]
