@@ -11,7 +11,9 @@ while the RTL was written. Rows E and F are the RTL changes that the first sign-
 routed layout called for, made before RTL freeze. Rows 14 to 18 come from the review of the
 release 1.1 plan (spare cells, decap, SRAM-input antenna and the capture mode), which leaves the
 RTL as released. Rows 19 to 23 come from the review of the release 1.2 plan, a metal-only change
-on the 1.1 base that adds the CM_CE interrupt.
+on the 1.1 base that adds the CM_CE interrupt. Rows 24 to 30 come from the review of the release
+1.3 plan, a full-layer respin with the function and register map of 1.2 that takes out the SRAM
+accesses that no output needs.
 
 .. list-table::
    :header-rows: 1
@@ -283,3 +285,77 @@ on the 1.1 base that adds the CM_CE interrupt.
      - ``signoff/colesberg_eco.limits.toml`` is locked and includes the base's limits, so 1.2
        is held to exactly the limits of 1.1. The change's own goals stay in its configuration.
      - the lock check in CI and in the release run; release 1.2 run ``2026-12-25_signoff_release_1_2``
+   * - 24
+     - The ingress bank read enable was put on the SEC-DED decode path. A read enable for "some
+       enabled field takes this bank and the word is correctable" needs the decoder's
+       uncorrectable output, its deepest path, then a compare, an OR of four and the 1.4 mm
+       edge-2 wire to ``ib0`` and ``ib3``. That is about -0.4 ns at the slow corner, with no
+       stage to spare under the 7-cycle limit. Gating the read address registers would need the
+       same path.
+     - serious
+     - No correctable term, since the crossbar already sends the idle byte for an uncorrectable
+       word. Each ingress bank registers the four enable bits and source fields at edge 2 beside
+       its read address (12 flops per bank) and forms its read enable from them and the
+       registered valid-and-active bit, ahead of edge 3. The read address registers are not
+       gated.
+     - placed and signed-off timing of the edge 2 and edge 3 paths, and the access counts
+       (``scripts/access_counts.sh`` with ``scripts/access_model.py``); the release 1.3 run
+   * - 25
+     - The differential simulation would have compared 1.3 with 1.1. At the 1.2 release commit
+       ``rtl/`` is the 1.1 source held by the lock, and the 1.2 function exists only as the RTL
+       patch of the change, so the reference reads REV 0x01 and has no CM_CE, and ``spi_miso``
+       and ``irq_n`` differ at the first REV read and in the cm_ce_irq run.
+     - serious
+     - The reference is ``rtl/`` of acd48fe with the 1.2 RTL patch from the same commit applied,
+       both taken from git.
+     - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
+       the 1.2 RTL patch from the same commit); the release 1.3 run
+   * - 26
+     - The power arithmetic did not carry the goals. The per-access energies give 1014 nJ per
+       full-load row for 1.2, which over the workload's 38.5 rows (about 9.5 with the map off)
+       predicts about 64 mW where sign-off measured 48.6 mW, so savings scaled by that ratio are
+       unproven. Gating the registers at the SRAM inputs moves the SRAM figure by well under
+       0.1 mW, since an input pin of a disabled macro costs about 0.01 to 0.1 pJ a toggle, and
+       the word-wide ingress write and the gated ingress read alone leave the total near 165 mW,
+       above the 164 mW goal.
+     - serious
+     - The 1.2 instance power is split by macro and the gap explained before the changes are
+       sized. The single write of a slot that a port does not take is planned from the start,
+       and the register gating is counted against registers and logic only.
+     - the power groups (``scripts/power_groups.py``) of 1.2 and 1.3 on the same workload, and
+       the access counts (``scripts/access_counts.sh``); the release 1.3 run
+   * - 27
+     - The lock still held the 1.1 ``rtl/`` and ``tb/``, so the first 1.3 commit that folds the
+       1.2 change into the sources would fail the lock check.
+     - serious
+     - The lock is issued again before 1.3 work starts, with ``tb/`` equal to the 1.1 bench with
+       the 1.2 bench patch applied, ``tb/pending`` holding the one row ``*``, ``rtl/`` no longer
+       locked, and the metal-only configuration's limits withdrawn with it.
+     - the lock check in CI and in the release 1.3 run
+   * - 28
+     - The single write of an untaken egress slot, as first planned (a flag in lane 3 and the
+       idle byte put in at the egress read), changed what the egress banks hold, so a comparison
+       with 1.2 in every cycle would fail whenever IDLE is written during traffic.
+     - minor
+     - A slot that the port does not take is written once, at byte 0, with the idle byte in lanes
+       0 to 2, so the bank holds what 1.2 wrote. The remaining case, an IDLE write between byte 0
+       and byte 2 of such a slot, is stated in the interface document, section IDLE, and is the
+       one difference that the differential simulation may list.
+     - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
+       the 1.2 RTL patch from the same commit); the release 1.3 run
+   * - 29
+     - The workload window of the power goal spends about a quarter of its rows with the map
+       disabled, a state that a line card sees only after power-up, and so rewards the word-wide
+       ingress write and the single write of an untaken egress slot for it.
+     - minor
+     - The goal stays on the 1.2 window so that the two releases compare, and the release record
+       gives the split between map-off and full-load rows.
+     - the release record's split of map-off and full-load rows; the release 1.3 run
+   * - 30
+     - REV stays 0x02, so software cannot tell 1.2 from 1.3.
+     - minor
+     - None in the chip. REV names the register map, as it did when 1.1 respun 1.0, and the
+       interface document says so. This stands only because the differential simulation shows
+       the two releases identical at the pins, apart from the IDLE case of row 28.
+     - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
+       the 1.2 RTL patch from the same commit); the release 1.3 run

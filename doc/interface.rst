@@ -9,8 +9,9 @@ the SPI port on the south edge. This document specifies the pads, the bus timing
 protocol, the registers and the connection memory words, and the outcome wherever two requests
 can meet. Function and internal timing are in the Colesberg-TST specification.
 
-The document describes release 1.2. Release 1.1 has the same pads, timing and protocol, and
-differs only in REV and in bit 5 of IRQ_STATUS and IRQ_EN, as noted at those registers.
+The document describes release 1.3. Release 1.2 has the same pads, timing, protocol and
+registers, and differs only in one case of an IDLE write, noted at IDLE. Release 1.1 differs
+from both in REV and in bit 5 of IRQ_STATUS and IRQ_EN, as noted at those registers.
 
 Pads
 ====
@@ -287,16 +288,18 @@ Every register is 8 bits wide, and the reset values below are those after ``rst_
 the read-only registers and to the unused addresses 0x0E to 0xFF are ignored. A read has no side
 effect, except that a refused read of a CM window sets IRQ_STATUS.REFUSED.
 
-Software tells the releases apart by REV. Release 1.2 reads 0x02 and has the corrected-word
-interrupt (IRQ_STATUS.CM_CE and IRQ_EN bit 5). Release 1.1 reads 0x01, and there bit 5 of
+REV names the register map, not the layout. Releases 1.2 and 1.3 read 0x02 and have the
+corrected-word interrupt (IRQ_STATUS.CM_CE and IRQ_EN bit 5). They have the same register map
+and the same behaviour at the pins, apart from the IDLE case noted at IDLE, so REV does not
+tell them apart and software has no need to. Release 1.1 reads 0x01, and there bit 5 of
 IRQ_STATUS and IRQ_EN is reserved, reads 0 and ignores writes. ID (0xC5), every other register,
-the CM windows and the data path are the same in both.
+the CM windows and the data path are the same in all three.
 
 ========  ==============  ==============  =======  ==============================================
 Address   Name            Access          Reset    Contents
 ========  ==============  ==============  =======  ==============================================
 0x00      ID              RO              0xC5     device identifier
-0x01      REV             RO              0x02     revision (0x01 in release 1.1)
+0x01      REV             RO              0x02     register map revision (0x01 in release 1.1)
 0x02      CTRL            RW              0x00     map enable, page source, raw CM access
 0x03      COMMAND         W, reads 0x00            swap and soft resets
 0x04      STATUS          RO              0x00     pages, swap, map, timing, reset state
@@ -387,7 +390,7 @@ Bit    Name      Set when
 3      TIMING    the locked core timing sees its anchor outside +/-2 cycles and relocks
 4      REFUSED   an SPI access to a CM window is refused because a swap is pending
 5      CM_CE     a corrected ICM or ECM word is seen where ICM_CE or ECM_CE counts, also with the
-                 counter at 255 (release 1.2, reserved in release 1.1)
+                 counter at 255 (from release 1.2, reserved in release 1.1)
 7:6              reserved
 =====  ========  =================================================================================
 
@@ -404,6 +407,14 @@ IDLE (0x08)
 The byte sent in every overhead column, disabled tributary, unlocked port and hold-off, and
 written into the ingress bank rows of unlocked ports. A new value is used from within 16 CCLK
 cycles of the write. Bytes already in the pipeline may carry either value.
+
+The idle byte also fills every slot that the ICM does not give to an egress port (its ``en[q]``
+at 0, or an uncorrectable word), and an egress tributary whose ECM field is enabled and names
+such a slot carries it. Release 1.3 writes the idle byte into all three bytes of such a slot at
+once, at byte 0 of the slot in the switch. An IDLE write that takes effect between byte 0 and
+byte 2 of that slot therefore leaves the earlier value in bytes 1 and 2 of the tributary in that
+row, where release 1.2 sends the new value in them. This is the one difference between releases
+1.2 and 1.3 that can be seen at the pins.
 
 Error counters (0x09 to 0x0C)
 -----------------------------
@@ -527,7 +538,7 @@ written once STATUS.SWAP_PENDING has been seen at 1. Writing MAP_EN = 0 sends th
 every egress tributary from the next switch points on.
 
 Once the map is active, a corrected word is counted in ICM_CE or ECM_CE, with IRQ_STATUS.CM_CE
-in release 1.2, and an uncorrectable one in ICM_UE or ECM_UE, with IRQ_STATUS.CM_UE. A faulty
+from release 1.2, and an uncorrectable one in ICM_UE or ECM_UE, with IRQ_STATUS.CM_UE. A faulty
 word of the active page can only be replaced through the standby page and a swap.
 
 Corrected-word recovery
@@ -592,11 +603,11 @@ Register read while the register updates    a counter or status read returns the
                                             after the update, never a mix, because the read
                                             captures the register in one CCLK cycle
 Counter write-to-clear and an increment in  the clear wins and the event is lost. A
-the same cycle                              corrected word still sets CM_CE (release 1.2).
+the same cycle                              corrected word still sets CM_CE (from release 1.2).
 IRQ_STATUS or PORT_ALARM write of 1 and a   the event wins and the bit stays set
 new event in the same cycle
 Counter at 255 and a new event              the counter stays at 255. A corrected word still
-                                            sets CM_CE (release 1.2).
+                                            sets CM_CE (from release 1.2).
 Soft reset during an SPI transfer,          every later byte is taken: CM access, register reads
 including one written earlier in the        and writes go on, and the register file is not
 same transfer                               reset. A swap that is pending and not yet half done
@@ -611,7 +622,9 @@ Soft core reset between the ICM and the     ``ecm_page`` is set to ``icm_page`` 
 ECM flip                                    request is cleared
 ``rst_n`` during a transfer                 the transfer is ignored to its end
 CM_RAW change and a staged word             the mode at the offset 7 write applies
-IDLE write and bytes in flight              bytes already in the pipeline may carry either value
+IDLE write and bytes in flight              bytes already in the pipeline may carry either
+                                            value, and all three bytes of a slot that the ICM
+                                            does not give to a port carry one value (see IDLE)
 SPI write of a CM word while the data path  never on one SRAM: the data path reads the active
 reads the same word                         page and SPI reaches the standby page, so the new
                                             word is first used after the next swap

@@ -14,7 +14,7 @@ about 30,000 standard cells (estimate), timed at 103.68 MHz. It replaces an olde
 pin, so the pad order and the 100-pin TQFP are fixed. The pads, the SPI protocol and the
 registers are specified in the Colesberg-TST interface document. This document gives the
 function, the timing inside the chip and the derivation of its sizes and margins. It describes
-release 1.2, and section Revisions gives what the earlier releases differ in.
+release 1.3, and section Revisions gives what the earlier releases differ in.
 
 Frame and tributaries
 =====================
@@ -84,7 +84,8 @@ Row ``R`` of every port passes these steps.
    finds its own A1/A2 boundary within a window around the shared frame pulse and writes its
    bytes, with a frame-start marker, into its alignment FIFO.
 2. Alignment (LCLK to CCLK). The core reads all four FIFOs in step on the pattern above.
-3. Ingress write (core row ``R``). Payload bytes go to the port's ingress bank in column order.
+3. Ingress write (core row ``R``). Payload bytes are collected into words of four and written to
+   the port's ingress bank in column order.
 4. Switch (core row ``R+1``). The ingress connection memory (ICM) gives each ingress bank a
    tributary to read and each egress port a source and an enable. The crossbar writes one byte
    into each egress bank at its slot position.
@@ -186,11 +187,23 @@ Ingress write
 -------------
 
 Row ``R`` is written during core row ``R``. Payload byte ``p`` of port ``b`` goes to ingress
-bank ``ib<b>`` at word ``half*256 + p/4``, lane ``p mod 4`` (byte mask), where ``half`` is the
-row toggle of row ``R``. A row takes 252 words per half. The writer registers the FIFO byte and
-the idle substitution, and the bank takes the write three cycles after the read strobe, at core
-cycle ``j + j/3 + 3``. The first payload column (48) is written at cycle 67 and the last (1079)
-at cycle 1441, which is cycle 1 of the next row.
+bank ``ib<b>`` at word ``half*256 + p/4``, lane ``p mod 4``, where ``half`` is the row toggle of
+row ``R``. A row takes 252 words per half. Each payload block holds 84 words, so no word spans
+a block, a row or a half.
+
+Each bank has its own 32-bit data register, and each lane of it loads only in the cycle of its
+own byte, with the FIFO byte or, while the port is unlocked, the idle byte. The word is written
+once, with all four lanes (byte mask tied to all ones), three cycles after the read strobe of its
+fourth byte, and the address register loads only for that write. A word in columns ``j`` to
+``j+3`` is therefore written at core cycle ``(j+3) + (j+3)/3 + 3``. The first word (columns 48
+to 51, payload bytes 0 to 3) is written at cycle 71 and the last (columns 1076 to 1079) at cycle
+1441, which is cycle 1 of the next row. The first byte of a word is read four cycles before its
+fourth, so a byte reaches the bank 3 to 7 cycles after its read strobe.
+
+The word and lane counts are cleared at every row start and by a core reset or ``rst_n``, but
+not by a timing lock or relock, which gives no row start. A word that is not complete when they
+are cleared is not written, and its bank word keeps in every lane what that half held two rows
+earlier, or its power-up contents. Section Hold-off gives the rows that such a word can reach.
 
 Switch
 ------
@@ -205,20 +218,41 @@ Edge  Step                                                                    Pl
 0     ICM (active page) samples slot address ``i`` at byte 0                  mid-west channel
 1     raw 64-bit ICM word of the active page, selected at the two pages'      mid-west channel
       outputs and registered beside their pins
-2     corrected fields registered at each ingress bank (``trib[b]``) and at   bank channels,
-      the crossbar (``src[q]``, ``en[q]``)                                    centre strip
+2     corrected fields registered at each ingress bank (``trib[b]``, and      bank channels,
+      ``src[q]`` and ``en[q]`` of all four egress ports) and at the crossbar  centre strip
+      (``src[q]``, ``en[q]``)
 3     ingress bank ``b`` samples read address                                 bank channels
-      ``half*256 + (336k + trib[b])/4``
+      ``half*256 + (336k + trib[b])/4``, with its read enable set only if
+      some ``en[q]`` is 1 with ``src[q] = b``
 4     32-bit read data registered at the bank                                 bank channels
 5     lane-selected byte of each bank registered at the crossbar              centre strip
 6     crossbar output registered at each egress bank, the byte from bank      egress bank channels
       ``src[q]`` if ``en[q]``, else the idle byte
-7     egress bank ``q`` samples the write at ``half*512 + i``, lane ``k``     egress bank channels
+7     egress bank ``q`` samples the write at ``half*512 + i``, lane ``k``,    egress bank channels
+      or lanes 0 to 2 at byte 0 of a slot that port ``q`` does not take
 ====  ======================================================================  ======================
 
 CM read to egress bank write is 7 cycles for all four banks, which is the specification's
-limit, so no stage may be added. Every slot byte of every egress bank is written every row,
-with the idle byte where a port is disabled, so an egress bank never holds a stale map result.
+limit, so no stage may be added.
+
+An ingress bank is read in a slot only if some egress port's field is enabled and takes that
+bank as its source. The read enable does not wait for the uncorrectable output, the decoder's
+deepest path, since a compare and an OR of four behind it would not reach ``ib0`` and ``ib3``
+over the 1.4 mm edge-2 wire within the cycle. Each bank instead registers the four ``src`` and
+``en`` fields at edge 2 beside its read address (12 flops per bank), and forms its read enable
+from them and a registered valid-and-active bit, ahead of edge 3. An uncorrectable word may
+therefore still read a bank, and the crossbar sends the idle byte for it. The read address
+registers are not gated and load at every byte while the map is active.
+
+Egress bank ``q`` is written byte by byte, in lane ``k``, for a slot that port ``q`` takes. A
+slot that port ``q`` does not take (``en[q] = 0``, an uncorrectable word or an inactive map) is
+written once, at byte 0, with the idle byte in lanes 0 to 2, and not at bytes 1 and 2. A byte
+that is not taken in a slot whose byte 0 was taken is written alone with the idle byte. A taken
+byte is written at the same edge as in release 1.2, and every byte of every slot of every egress
+bank holds a value written in the current row, so an egress bank never holds a stale map result.
+The banks hold what release 1.2 wrote, except where an IDLE write reaches edge 6 between byte 0
+and byte 2 of a slot that is not taken. Lanes 1 and 2 of that slot then keep the earlier idle
+byte, where release 1.2 wrote the new one.
 
 No bank address needs an adder after the decoder. The edge-2 register at each ingress bank
 holds the word address of byte 0, ``half*256 + trib[b]/4``, and bytes 1 and 2 add 84 words
@@ -228,13 +262,29 @@ the egress read address is the corrected ``slot[q]`` field itself. The egress ba
 their 1024 words.
 
 The ICM is read once per slot (at byte 0), and the macro holds its output for bytes 1 and 2.
-Neither CM is read while its half of the map is disabled, to save power. Edge 2 carries the
-corrected word up to 1.4 mm and edges 5 and 6 carry bytes up to 3 mm, each with a whole cycle.
-Every SRAM output is registered within about 50 um of its pins. The two pages of a CM face
-each other across one pin channel, so the edge-1 register takes the active page's output through
-a 2-to-1 select at the pins, and drives the decoder with no page select in front of it. A SPI
-read of the standby page is registered the same way, in a response register of its own for each
-CM pair, one cycle after the macro sample.
+Neither CM is read while its half of the map is disabled, to save power. The banks are likewise
+accessed only where a byte needs it. Per bank and row:
+
+=============  ==========================================================================
+Access         Count
+=============  ==========================================================================
+Ingress write  252, one per word with all four lanes
+Ingress read   one per byte of a slot that an enabled field takes from the bank: 1008 at
+               full unicast load, fewer with multicast in space, none with the map off
+Egress write   one per byte that the port takes and one per slot that it does not: 1152
+               at full load (1008 and 144), 480 with the map off
+=============  ==========================================================================
+
+The data and address registers in front of the ingress banks load only on their byte or on the
+write, and the address, lane and byte registers in front of the egress banks only on a write, so
+the hold cells behind them toggle less.
+
+Edge 2 carries the corrected word up to 1.4 mm and edges 5 and 6 carry bytes up to 3 mm, each
+with a whole cycle. Every SRAM output is registered within about 50 um of its pins. The two pages
+of a CM face each other across one pin channel, so the edge-1 register takes the active page's
+output through a 2-to-1 select at the pins, and drives the decoder with no page select in front
+of it. A SPI read of the standby page is registered the same way, in a response register of its
+own for each CM pair, one cycle after the macro sample.
 
 The 1024x32 read takes 7.5 ns at the slow corner, which leaves about 1 ns of the 9.645 ns
 period after 5% OCV and the 3% uncertainty (0.29 ns). The SRAM inputs need about 0.85 ns
@@ -266,11 +316,12 @@ Bank addressing
 
 Each ingress and egress bank holds two rows, selected by ``half``. A frame has nine rows, so
 ``half`` cannot be the row number modulo 2. Rows 8 and 0 would then share half 0 on two
-consecutive core rows. In core row 0 the writer puts payload byte 10 of the new row 0
-(column 58, word 2, lane 2) into half 0 at cycle 80, while the switch is still reading row 8
-from the same half until cycle 34 of core row 1. A slot that reads this byte later,
-such as slot 400 at cycle 1235, gets row 0's byte. The egress banks fail in the same way. The free-running row
-toggle gives rows ``R`` and ``R+1`` different halves whatever the frame boundary.
+consecutive core rows. In core row 0 the writer puts word 2 of the new row 0 (payload bytes 8
+to 11, columns 56 to 59) into half 0 at cycle 81, while the switch is still reading row 8 from
+the same half until cycle 34 of core row 1. A slot that reads payload byte 10 of row 8 later,
+such as slot 400 at cycle 1235, gets row 0's byte. The egress banks fail in the same way. The
+free-running row toggle gives rows ``R`` and ``R+1`` different halves whatever the frame
+boundary.
 
 Access windows
 --------------
@@ -281,16 +332,17 @@ Rows ``R`` and ``R+2`` share a half, and row ``R+1`` has the other.
 ========================  ======================  ==========================
 Access to row ``R``       From                    To
 ========================  ======================  ==========================
-Ingress bank write        ``R + 67``              ``R+1 + 1``
+Ingress bank write        ``R + 71``              ``R+1 + 1``
 Ingress bank read         ``R+1 + 35``            ``R+2 + 34``
 Egress bank write         ``R+1 + 39``            ``R+2 + 38``
 Egress bank read          ``R+2 + 71``            ``R+3 + 5``
 ========================  ======================  ==========================
 
-The ingress reads are edge 3 of the switch (``32 + 3 + c'``, ``c' = 0..1439``). The egress
-writes are edge 7 (``32 + 7 + c'``). The egress reads are edge 3 of the egress read for the
-payload columns, from column 48 (``4 + 3 + 48 + 16 = 71``) to column 1079
-(``4 + 3 + 1079 + 359 = 1445``).
+The ingress writes run from the word of columns 48 to 51 (``51 + 17 + 3 = 71``) to the word
+of columns 1076 to 1079 (``1079 + 359 + 3 = 1441``). The ingress reads are edge 3 of the switch
+(``32 + 3 + c'``, ``c' = 0..1439``), in the slots that take the bank. The egress writes are
+edge 7 (``32 + 7 + c'``). The egress reads are edge 3 of the egress read for the payload columns,
+from column 48 (``4 + 3 + 48 + 16 = 71``) to column 1079 (``4 + 3 + 1079 + 359 = 1445``).
 
 No bank address is written and read in one cycle, because every same-half pair is separated:
 
@@ -299,7 +351,7 @@ Same half, same bank                            Cycles                      Gap
 ==============================================  ==========================  ======
 Ingress write of ``R`` ends, read of ``R``      ``R+1 + 1``, ``R+1 + 35``   34
 starts
-Ingress read of ``R`` ends, write of ``R+2``    ``R+2 + 34``, ``R+2 + 67``  33
+Ingress read of ``R`` ends, write of ``R+2``    ``R+2 + 34``, ``R+2 + 71``  37
 starts
 Egress write of ``R`` ends, read of ``R``       ``R+2 + 38``, ``R+2 + 71``  33
 starts
@@ -309,8 +361,10 @@ starts
 
 All other accesses that overlap in time use the other half. The same gaps also order the data:
 every byte of a row is written before the first read of that row, so a slot may read any
-tributary byte of its row. The ingress gaps hold for any writer latency from 0 to 36 cycles
-(3 is used).
+tributary byte of its row. The ingress gaps hold as long as every byte is written 0 to 36
+cycles after its read strobe. The writer takes 3 cycles for the fourth byte of a word and 7 for
+the first (section Ingress write), so the window starts with the first word at cycle 71 and ends
+with the last at cycle 1 of the next row.
 
 Across a frame boundary, with rows 7 and 8 of one frame and rows 0 to 2 of the next:
 
@@ -330,8 +384,12 @@ number modulo 2, core row 0 would write row 0 and read row 8 in half 0.
 The FIFO latency does not move these windows. A port's skew changes only how long its bytes
 wait in its FIFO (4 cycles for a port at ``+W``, ``ALIGN_DEPTH - 2`` for a port at ``-W``),
 never the core cycle at which they are read, so the table holds at both ends of the range and
-at every depth. A timing relock moves the counters and may break the windows for the rows in
-flight, which is why a relock starts the hold-off.
+at every depth. The writer collects a word after the FIFO read, in core cycles, so the delay of
+a word's first three bytes is the same for a port at ``+W`` as for a port at ``-W``. The
+ingress write of every port runs from ``R + 71`` to ``R+1 + 1`` whatever its skew and the
+depth, and the gaps of 34 and 37 cycles hold at both ends of the FIFO latency range. A timing
+relock moves the counters and may break the windows for the rows in flight, which is why a
+relock starts the hold-off.
 
 The windows assume map words in range. A ``trib[b]`` above 335 reads another word of the same
 half, because the 84-word steps wrap within the half, and a ``slot[q]`` above 479 reads egress
@@ -532,7 +590,8 @@ Seen from the pins, each reset alone does the following.
   rises is ignored to its end.
 - CORE_RST: the core timing unlocks and relocks at the next anchor, without raising TIMING.
   The alignment and output FIFOs relock, and the egress ports send the idle byte until the
-  hold-off ends. ``egr_fp`` is not disturbed. SPI accesses, CM access and register writes
+  hold-off ends. The ingress writer drops the word it was collecting (see Hold-off).
+  ``egr_fp`` is not disturbed. SPI accesses, CM access and register writes
   continue to be accepted, because the path from CM access to the standby SRAM is not held
   by the soft reset. If the soft reset finds ``icm_page != ecm_page`` (between the ICM
   and the ECM flip), it sets ``ecm_page = icm_page`` and clears the pending request. A request
@@ -541,8 +600,9 @@ Seen from the pins, each reset alone does the following.
   ``ing_fp``, after which it is at its fixed place again. The egress data registers are reset
   by ``rst_n`` only, so the ports send the idle byte during the reset. The core timing stays
   locked, because the anchor toggle is also reset by ``rst_n`` only and ``ref`` sends no anchor
-  until it has taken up the frame again. The ingress writer writes the idle byte for
-  the unlocked ports, the hold-off restarts at the FIFO release and the output FIFOs relock.
+  until it has taken up the frame again. The ingress writer sees only the core reset and each
+  port's lock state, so it keeps its counts, drops no word and writes the idle byte in the lanes
+  of the unlocked ports. The hold-off restarts at the FIFO release and the output FIFOs relock.
   The egress ports send the idle byte until the first newly received row comes out.
 - SPI shift reset: the shift logic is held in reset while ``rst_n`` is low or ``spi_cs_n`` is
   high, so release always comes from a falling ``spi_cs_n``, half a period before the first
@@ -597,6 +657,42 @@ in every column until the first egress row whose ingress row was written entirel
 release. The hold-off counts three core row boundaries of the running timing from its start,
 so ingress rows whose writes may have begun before the release leave as the idle byte. After
 ``rst_n`` it ends three row boundaries after the timing first locks.
+
+A lock or relock sets the counters inside core row 0, past its row start and the start of the
+egress read, so it is not counted as a boundary itself and no egress read runs in that row. For
+a lock in core row ``L`` the rows go as follows:
+
+=============  ===========================  ============  =====================
+Core row       Ingress write                Switch reads  Egress reads
+=============  ===========================  ============  =====================
+``L``          row ``L``, counts carried    row ``L-1``   none
+``L+1``        row ``L+1``, whole           row ``L``     row ``L-1``, held off
+``L+2``        row ``L+2``, whole           row ``L+1``   row ``L``, held off
+``L+3``        row ``L+3``, whole           row ``L+2``   row ``L+1``, sent
+=============  ===========================  ============  =====================
+
+The ingress writer writes a word only at its fourth byte, so a word that is cut short leaves
+stale lanes: the whole bank word keeps what that half held two rows earlier, or its power-up
+contents. A word is cut in two ways.
+
+- ``rst_n`` or a core reset clears the writer's word and lane counts, and the word being
+  collected is dropped.
+- A lock or relock gives no row start, so the counts of the row in flight carry into row
+  ``L``. Row ``L`` is written at shifted words and lanes, some of its words keep older
+  contents, and its last word is left part-filled and dropped at the row start of ``L+1``,
+  which clears both counts.
+
+A soft line reset cuts no word, because the writer keeps its counts and the core timing stays
+locked.
+
+The hold-off covers every stale lane. The switch and the egress read run only while the timing
+is locked, so after ``rst_n`` or a core reset nothing is read before core row ``L``, and from
+``L+1`` on every ingress row is written whole. Stale lanes can therefore only be in rows up to
+``L``. The last of them, row ``L``, is switched in core row ``L+1`` and read out in core row
+``L+2``, and the egress reads of core rows ``L+1`` and ``L+2`` are held off. The hold-off counts
+the row starts of ``L+1``, ``L+2`` and ``L+3`` and ends at the next egress row start, in core
+row ``L+3``, whose ingress row ``L+1`` was written whole in core row ``L+1`` and switched in
+core row ``L+2``. A relock runs the same way from the relock row.
 
 Port timing
 ===========
@@ -873,6 +969,13 @@ Runs outside the bench:
 - a scan shift simulation through every chain on the netlist
 - a check of the testbench SRAM models against the kit's models for ports and read and write
   behaviour
+- the differential simulation (``scripts/diff_sim.sh``), which runs every bench run on this RTL
+  and on the release 1.2 RTL side by side from the same preload and compares every output pin in
+  every cycle after reset. The reference is ``rtl/`` of commit acd48fe with the 1.2 RTL patch of
+  that commit applied, and the only difference that may be listed is the IDLE case of section
+  Switch.
+- the access counts (``scripts/access_counts.sh``), which count the enabled clock edges of every
+  SRAM port per row on the workload run, with map-off and full-load rows apart
 
 Revisions
 =========
@@ -883,7 +986,27 @@ Release  REV    Change
 1.0      0x01   first release
 1.1      0x01   the RTL of 1.0 on a new layout, with spare cells, decap and the capture mode
 1.2      0x02   metal-only revision of 1.1 that adds the CM_CE interrupt
+1.3      0x02   the function and register map of 1.2 on new masks, with fewer SRAM accesses
 =======  =====  ===========================================================================
+
+Release 1.3 is a full-layer respin of release 1.2 with the same pads, register map and REV. REV
+names the register map, as it did when release 1.1 respun 1.0. The 1.2 change is ordinary RTL in
+1.3, so IRQ_STATUS bit 5 and IRQ_EN bit 5 are scan flops. Release 1.2 differs from 1.3 in the
+bank accesses only:
+
+- The ingress writer writes every payload byte alone, in its own lane (byte mask), three cycles
+  after its read strobe, at core cycle ``j + j/3 + 3``. The first payload column is written at
+  cycle 67, so the ingress write window starts at ``R + 67`` and the gap to the write of
+  ``R+2`` is 33 cycles. A core reset leaves the bytes of a part-filled word written.
+- Every ingress bank is read at every slot byte while the map is active.
+- Every slot byte of every egress bank is written in its own cycle, with the idle byte lane by
+  lane where the port does not take the slot.
+- The address and lane registers in front of the ingress banks load at every payload byte, and
+  the address, lane and byte registers in front of the egress banks in every cycle.
+
+At the pins the two releases differ only in an IDLE write that reaches the switch between byte 0
+and byte 2 of a slot that an egress port does not take (section Switch). Release 1.3 then keeps
+the earlier idle byte in bytes 1 and 2 of that slot, where 1.2 has the new one.
 
 Release 1.2 keeps every layer below Metal1 and every layer from TopVia1 up (the pad ring and the
 seal ring included) exactly as release 1.1 built them, and changes only Metal1 to Metal5 and
