@@ -3,14 +3,17 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/colesberg.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test cases model-check unit sram-models sim depths reset-4state bench eco \
+.PHONY: help ci test cases model-check unit sram-models sim depths reset-4state access diff-sim bench eco \
         synth place check-floorplan early signoff views pinmap spare-table base-digest base-compare \
         check-selftest clean
 
 help:
-	@echo "make ci            what CI runs: bench, coverage and mutants by signoff, own checks, flow to placement,"
+	@echo "make ci            what CI runs: bench, coverage and mutants by signoff, own checks (access counts among"
+	@echo "                   them), flow to placement,"
 	@echo "                   early sign-off"
 	@echo "make sim           every bench run with Verilator, with a summary"
+	@echo "make access        SRAM accesses per macro and row on the workload run, against the model's prediction"
+	@echo "make diff-sim      every bench run on this RTL and on release 1.2 side by side, every output pin compared"
 	@echo "make place         synthesis, floorplan, power grid and placement (build/flow)"
 	@echo "make signoff       the whole flow to GDS, a full signoff run and the own checks on the layout"
 	@echo "                   (SIGNOFF_RECORD=--record renews runs/signoff.csv)"
@@ -46,6 +49,15 @@ depths:
 reset-4state:
 	scripts/reset_4state.sh
 
+# SRAM accesses of the workload run against the model's prediction from the map
+access:
+	JOBS=$(JOBS) scripts/access_counts.sh
+	python3 scripts/access_model.py --release 1.3 --counts build/access
+
+# Every bench run on this RTL and on release 1.2 side by side, output pins compared in every cycle
+diff-sim:
+	scripts/diff_sim.sh
+
 # SIGNOFF, FUNCTION
 # Each partial run gets its own folder, since a run empties the folder it writes.
 bench:
@@ -66,7 +78,7 @@ early: place
 	  --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-ci test: bench unit model-check sram-models reset-4state place check-floorplan early
+ci test: bench unit model-check sram-models reset-4state access place check-floorplan early
 
 signoff:
 	$(MAKE) -f flow/flow.mk finish final-gds NUM_CORES=$(JOBS)

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The whole sign-off after the flow: the signoff run in every mode at every corner, the project's
-# own checks on the same layout, the hand-off views with their check, the pin map (compared with
-# the committed map), the spare-cell table, the base-layer digest and the stricter antenna probe.
+# own checks on the same layout, the power by group, the hand-off views with their check, the pin map
+# (compared with the committed map), the spare-cell table, the base-layer digest, the stricter antenna
+# probe, the SRAM access counts against their model and the differential simulation against release 1.2.
 # Every step runs, whatever the one before gave.
 # A step that fails is open only where tb/pending has a row for it (signoff's own rows for
 # the signoff run, the step's name for the others); any other failure fails the whole.
@@ -54,6 +55,15 @@ scripts/antenna_strict.sh "$results/colesberg_final.gds" build/antenna_strict \
   > build/antenna_strict/probe.log 2>&1 &
 antenna_strict=$!
 
+# The SRAM access counts and the differential simulation against release 1.2 read only the RTL and
+# the bench, so they also run beside the signoff run and are judged at the end.
+mkdir -p build/access build/diffsim
+(scripts/access_counts.sh && python3 scripts/access_model.py --release 1.3 --counts build/access) \
+  > build/access/check.log 2>&1 &
+access_counts=$!
+scripts/diff_sim.sh > build/diffsim/check.log 2>&1 &
+diff_sim=$!
+
 # The signoff run exits 0 for PASS and OPEN (every miss listed) and 1 for FAIL; its verdict
 # line goes into the summary.
 step signoff signoff run signoff/colesberg.toml -j "$jobs" ${SIGNOFF_RECORD:-}
@@ -64,6 +74,8 @@ step lclk_tree env LCLK_TREE_ODB="$results/6_final.odb" \
   LCLK_TREE_SPEF="$signoff_out/parasitics/CORNER.spef" \
   openroad -no_init -no_splash -exit scripts/lclk_tree.tcl
 step check_targets scripts/check_targets.py "$signoff_out/report.json" "$signoff_out/bench/run.test=workload.log"
+step power_groups python3 scripts/power_groups.py "$signoff_out/power/instances.tsv" --report "$signoff_out/report.json" \
+  --out build/checks/power_groups.tsv
 
 # HAND-OFF
 rm -rf build/views
@@ -77,10 +89,16 @@ step spare_table env SPARE_TABLE_ODB="$results/6_final.odb" SPARE_TABLE_OUTPUT=b
   SPARE_TABLE_RUN="${SIGNOFF_RUN:-}" openroad -no_init -no_splash -exit scripts/spare_table.tcl
 step base_digest make base-digest
 
-# ANTENNA PROBES
+# BESIDE THE SIGNOFF RUN
 wait $antenna_strict
 antenna_status=$?
 step antenna_strict sh -c "cat build/antenna_strict/probe.log; exit $antenna_status"
+wait $access_counts
+access_status=$?
+step access_counts sh -c "cat build/access/check.log; exit $access_status"
+wait $diff_sim
+diff_status=$?
+step diff_sim sh -c "cat build/diffsim/check.log; exit $diff_status"
 
 echo "${verdicts[colesberg]}  colesberg: every step" | tee -a "$summary"
 echo "=== summary"

@@ -55,7 +55,7 @@ unchanged() {
 # Bad inputs that come from the design are derived from BUILD, which is only
 # read, into the work folder.
 for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models pinmap spare_table spare_sinks \
-  base_digest eco_check; do
+  base_digest access_counts power_groups diff_sim eco_check; do
   rm -rf "${work:?}/$check"
   mkdir -p "$work/$check"
 done
@@ -278,6 +278,32 @@ expect base_digest kept_gds_missing "$verdict" 'GDS .*none\.gds not found' \
   run_kept_layers "$dir/none.gds"
 expect base_digest topmetal2_moved "$verdict" '^layer 134/0 +TopMetal2\.drawing .* DIFFERS in [0-9]+ of [0-9]+ tiles' \
   run_kept_layers "$dir/topmetal2_moved.gds"
+
+# SRAM ACCESS COUNTS
+# Committed cases: a monitor log whose total disagrees with its rows, and tables with one
+# row count of the 1.2 workload run raised by one. The 1.3 model on the 1.2 counts fails too.
+expect access_counts total_changed '^ACCESS COUNTS FAIL' 'ib0 wr: total 38777 differs from the sum of its rows' \
+  env ACCESS_BUILD="$work/access_counts/total_changed" scripts/access_counts.sh tests/cases/access/total_changed.log
+expect access_counts count_changed '^ACCESS MODEL FAIL' '^FAIL ib2 rd row 20: measured 1441, model 1440' \
+  python3 scripts/access_model.py --release 1.2 --counts tests/cases/access/count_changed
+expect access_counts other_release '^ACCESS MODEL FAIL' '^FAIL ib0 wr row [0-9]+: measured 1008, model 252' \
+  python3 scripts/access_model.py --release 1.3 --counts tests/cases/access/count_changed
+
+# DIFFERENTIAL SIMULATION
+# The egress scan muxes passing functional data in test mode: the bench still passes its
+# powerup run, and the comparison with release 1.2 must not.
+dir=$work/diff_sim
+rm -rf "$dir/rtl"
+cp -r rtl "$dir/rtl"
+derive diff_sim patch -p1 --fuzz=0 -d "$dir/rtl" -i "$PWD/tests/cases/diffsim/scan_mux_functional.patch"
+expect diff_sim scan_mux_functional '^DIFFSIM FAIL' '^FAIL +test=powerup .*pin differences not allowed: [1-9]' \
+  env DIFFSIM_RTL="$dir/rtl" DIFFSIM_BUILD="$dir/build" DIFFSIM_RUNS=powerup scripts/diff_sim.sh
+
+# POWER GROUPS
+expect power_groups unparsed '^POWER GROUPS FAIL' 'unparsed line' \
+  python3 scripts/power_groups.py tests/cases/power_groups/unparsed/instances.tsv
+expect power_groups parts_differ '^POWER GROUPS FAIL' 'u_core.ib0.u_macro parts add up to' \
+  python3 scripts/power_groups.py tests/cases/power_groups/parts_differ/instances.tsv
 
 # ECO CHECK
 # The metal-only change's check of its spliced database runs as the flow runs
