@@ -13,7 +13,8 @@ release 1.1 plan (spare cells, decap, SRAM-input antenna and the capture mode), 
 RTL as released. Rows 19 to 23 come from the review of the release 1.2 plan, a metal-only change
 on the 1.1 base that adds the CM_CE interrupt. Rows 24 to 30 come from the review of the release
 1.3 plan, a full-layer respin with the function and register map of 1.2 that takes out the SRAM
-accesses that no output needs.
+accesses that no output needs. Rows G to J are the RTL changes of release 1.3, each with the figure
+that it moved.
 
 .. list-table::
    :header-rows: 1
@@ -359,3 +360,38 @@ accesses that no output needs.
        the two releases identical at the pins, apart from the IDLE case of row 28.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
        the 1.2 RTL patch from the same commit); the release 1.3 run
+   * - G
+     - Release 1.2's power report: each ingress bank is written once per payload byte with a
+       one-lane mask, 1008 writes per bank and row, about 3.1 mW per bank by energy per access
+       on the workload.
+     - minor
+     - Lever 1 of the 1.3 plan. The bank's data register collects a word's four bytes and the
+       word is written once with every lane, at its fourth byte. Figure moved: 1008 to 252
+       ingress writes per bank and row, map off and full load alike.
+     - ``scripts/access_counts.sh`` against ``scripts/access_model.py``; run
+       ``2026-12-25_signoff_dev_1_3``
+   * - H
+     - Release 1.2's power report: every ingress bank is read at every slot byte while the map is
+       on, 1440 reads per bank and row, whether or not a port takes the byte.
+     - minor
+     - Lever 2 of the 1.3 plan, as row 24 fixes it. Figure moved: 1440 to 678.9 ingress reads
+       per bank and row at full load on the workload's multicast map; edge-2 to edge-3 timing at
+       placement +5.37 ns to the read enables.
+     - ``scripts/access_counts.sh``; placed timing classes; run ``2026-12-25_signoff_dev_1_3``
+   * - I
+     - Release 1.2's power report: an egress slot that a port does not take is written three
+       times with the idle byte, 1440 writes per bank and row even with the map off.
+     - minor
+     - Lever 3 of the 1.3 plan, as row 28 fixes it. Figure moved: 1440 to 480 egress writes per
+       bank and row with the map off, 1440 to 1037.4 at full load; sign-off's egress bank power
+       29.92 to 14.87 mW.
+     - ``scripts/access_counts.sh``; ``scripts/diff_sim.sh``; run ``2026-12-25_signoff_dev_1_3``
+   * - J
+     - The registers in front of the banks load in every cycle, so the hold cells behind them
+       toggle whether or not the bank is accessed.
+     - minor
+     - Lever 4 of the 1.3 plan. The ingress data lanes load only on their byte, and the egress
+       lane and byte registers only on a write; the address registers load in every cycle, since
+       they change only between accesses. Figure moved: registers and logic together +0.019 mW
+       (16.999 plus 6.570 to 17.037 plus 6.551), within the noise of the added flops.
+     - ``scripts/power_groups.py``; run ``2026-12-25_signoff_dev_1_3``

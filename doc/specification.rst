@@ -275,9 +275,10 @@ Egress write   one per byte that the port takes and one per slot that it does no
                at full load (1008 and 144), 480 with the map off
 =============  ==========================================================================
 
-The data and address registers in front of the ingress banks load only on their byte or on the
-write, and the address, lane and byte registers in front of the egress banks only on a write, so
-the hold cells behind them toggle less.
+Each lane of the data register in front of an ingress bank loads only on its own byte, and the
+lane and byte registers in front of an egress bank only on a write, so the hold cells behind them
+toggle less. The address registers load in every cycle, as in release 1.2, since they change
+only between accesses anyway.
 
 Edge 2 carries the corrected word up to 1.4 mm and edges 5 and 6 carry bytes up to 3 mm, each
 with a whole cycle. Every SRAM output is registered within about 50 um of its pins. The two pages

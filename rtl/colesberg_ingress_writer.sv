@@ -67,8 +67,9 @@ module colesberg_ingress_writer (
   // BANK INPUT REGISTERS
   // Each byte is held in its lane of the bank's data register, and the word is written once, with
   // every lane, at its fourth byte. A word cut short by a row start or a core reset is not written.
-  // Address and enable are equal for all banks. Each bank keeps its own copy beside it, and the
-  // copies are kept so that synthesis does not merge them.
+  // The address register follows the word count, so it changes only between writes. Address and
+  // enable are equal for all banks. Each bank keeps its own copy beside it, and the copies are kept
+  // so that synthesis does not merge them.
   for (genvar b = 0; b < 4; b++) begin : g_bank
     logic        wr_en_q;
     logic [8:0]  wr_addr_q;
@@ -88,9 +89,7 @@ module colesberg_ingress_writer (
 
     (* keep *)
     always_ff @(posedge cclk) begin
-      if (word_done) begin
-        wr_addr_q <= {half_d, word};
-      end
+      wr_addr_q <= {half_d, word};
       for (int byte_lane = 0; byte_lane < 4; byte_lane++) begin
         if (payload_d && lane == byte_lane[1:0]) begin
           wr_data_q[8*byte_lane +: 8] <= wr_byte;

@@ -205,8 +205,8 @@ module colesberg_switch (
 
     (* keep *)
     always_ff @(posedge cclk) begin
+      wr_addr_q <= {half_n[5], slot_n[5]};
       if (write) begin
-        wr_addr_q <= {half_n[5], slot_n[5]};
         if (taken) begin
           wr_lane_q <= 4'b0001 << byte_n[5];
           wr_byte_q <= bank_byte_5[source_5[q]];

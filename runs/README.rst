@@ -1,8 +1,10 @@
 Runs
 ====
 
-RTL freeze: commit bb5808d. The RTL has not changed since, and a later change needs a reason
-from a report, a review or a failing test. The outline was set at freeze from the third routed
+RTL freeze: commit bb5808d. A later change needs a reason from a report, a review or a failing
+test. Release 1.2 folded its metal-only change into the RTL, and release 1.3 changes the RTL for
+the power levers alone, with the power report of 1.2 as the reason
+(``2026-12-25_power_1_2.rst``). The outline was set at freeze from the third routed
 run: 0.6668 mm2 of placed standard cells (no fill or decap) and 2.2597 mm2 of macros give 52%
 over a core of 1804.8 x 3118.5 um, so the die is 2584.8 x 3900 um (10,080,720 um2). The width
 never grows.
@@ -199,3 +201,26 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed (3 of 3), LVS 28 of 28, both configurations
      - 17 spare cells used, 50 nets rerouted, 0 cells added or moved; 30 kept layers equal to 1.1
+   * - ``2026-12-25_power_1_2``
+     - c80a73b (1.2 sources), dev sign-off of 1.2
+     - power of release 1.2 split by group and SRAM accesses counted on the workload: sign-off's
+       48.6 mW for the SRAMs against 64.2 mW by energy per access is OpenSTA's independent-pin
+       probability on enables that share a net
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``2026-12-25_signoff_dev_1_3``
+     - f73bf5b (levers of 4c7cc33)
+     - full flow and signoff of 1.3 with ``--record``: SIGNOFF FAIL on output setup at
+       ``egr_data[21]`` (delay chain split by legalization), power goals met (144.85 mW, SRAMs
+       18.63 mW), utilization 53.16% over its band, 83 spare clusters; rerun from the ECO stage
+       with the chain reordered: all 57 slack items passed
+     - -0.873 (+0.625 after the ECO rerun)
+     - -0.873
+     - +0.047 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 732,190 um2 of cells, 53.16% routed

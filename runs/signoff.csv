@@ -20,24 +20,3 @@ colesberg,setup_slack_ns,0.505303
 colesberg,synth_cells,19231
 colesberg,timed_endpoints,41853
 colesberg,wire_length_um,2.48063e+06
-colesberg_eco,bench_cm_to_eb_cycles_bank0,7
-colesberg_eco,bench_cm_to_eb_cycles_bank1,7
-colesberg_eco,bench_cm_to_eb_cycles_bank2,7
-colesberg_eco,bench_cm_to_eb_cycles_bank3,7
-colesberg_eco,bench_cycles,55514
-colesberg_eco,bench_fp_to_fp_lclk,2212
-colesberg_eco,bench_vt15_delivered,1344
-colesberg_eco,cell_area_um2,708062
-colesberg_eco,core_area_um2,5.62827e+06
-colesberg_eco,die_area_um2,1.00807e+07
-colesberg_eco,excepted_endpoints,6757
-colesberg_eco,exceptions,29
-colesberg_eco,hold_slack_ns,0.031634
-colesberg_eco,max_delays_ns,9.6
-colesberg_eco,multicycles,3
-colesberg_eco,period_ns,9.645
-colesberg_eco,power_mw,174.088
-colesberg_eco,setup_slack_ns,0.505303
-colesberg_eco,synth_cells,19378
-colesberg_eco,timed_endpoints,41865
-colesberg_eco,wire_length_um,2.48377e+06

@@ -89,6 +89,56 @@ foreach inst [$block getInsts] {
 # REPAIR
 set before [net_signatures]
 global_route -start_incremental
+
+# EGRESS DELAY CHAINS
+# Legalization can split a port's delay chain around an obstacle beside its
+# pad, with alternate cells on either side, so that the chain crosses the gap
+# at every cell. In the first 1.3 run egr_data[21] had six cells in two
+# groups 240 um apart and missed setup by 0.87 ns. Where a chain spans more
+# than 100 um, its cells take the same places in a new order, nearest the
+# launching flop first, so that the chain crosses once. The cells are of one
+# master, so the swap keeps the placement legal.
+proc chain_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return $other
+    }
+  }
+  return NULL
+}
+foreach pad [$block getInsts] {
+  if {![string match u_pad_egr_* [$pad getName]] || [$pad findITerm c2p] eq "NULL"} {
+    continue
+  }
+  set chain {}
+  set driver [chain_driver [$pad findITerm c2p]]
+  while {$driver ne "NULL" && [string match "[$pad getName]_delay_*" [[$driver getInst] getName]]} {
+    set chain [linsert $chain 0 [$driver getInst]]
+    set driver [chain_driver [[$driver getInst] findITerm A]]
+  }
+  if {[llength $chain] < 2 || $driver eq "NULL"} {
+    continue
+  }
+  set ys {}
+  foreach inst $chain {
+    lappend ys [lindex [$inst getLocation] 1]
+  }
+  if {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] <= 100000} {
+    continue
+  }
+  lassign [[$driver getInst] getLocation] flop_x flop_y
+  set places {}
+  foreach inst $chain {
+    lassign [$inst getLocation] x y
+    lappend places [list [expr {abs($x - $flop_x) + abs($y - $flop_y)}] $x $y]
+  }
+  set places [lsort -integer -index 0 $places]
+  foreach inst $chain place $places {
+    $inst setLocation [lindex $place 1] [lindex $place 2]
+  }
+  utl::info FLW 161 "[$pad getName]: [llength $chain] delay cells reordered from [[$driver getInst] getName]."
+}
+
 repair_timing -hold -hold_margin 0.05 -max_iterations 100 -verbose
 repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 

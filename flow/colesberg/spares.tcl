@@ -50,15 +50,34 @@ foreach {column upper upper_orientation lower lower_orientation place} $::colesb
 }
 
 # The SPI area is the box of the spi_sclk registers, 50 um wider all round.
+# A register that placement pulls towards the SPI pads at the south edge is
+# left out: in the first 1.3 run the last stage of the MISO shift register
+# stood 800 um south of the others, and the box took 11 more clusters. Only
+# registers within 300 um of the median in both directions count.
 set spi_net [[[$block findInst u_pad_spi_sclk] findITerm p2c] getNet]
-set spi_box {}
+set spi_points {}
 foreach iterm [$spi_net getITerms] {
   if {[[$iterm getMTerm] getName] ne "CLK"} {
     continue
   }
   lassign [[$iterm getInst] getLocation] x y
-  set x [::colesberg::microns $x]
-  set y [::colesberg::microns $y]
+  lappend spi_points [list [::colesberg::microns $x] [::colesberg::microns $y]]
+}
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
+set spi_box {}
+if {[llength $spi_points]} {
+  set median_x [median [lmap point $spi_points {lindex $point 0}]]
+  set median_y [median [lmap point $spi_points {lindex $point 1}]]
+}
+foreach point $spi_points {
+  lassign $point x y
+  if {abs($x - $median_x) > 300.0 || abs($y - $median_y) > 300.0} {
+    utl::info FLW 184 [format "Register at %.1f %.1f um left out of the SPI spare area." $x $y]
+    continue
+  }
   if {![llength $spi_box]} {
     set spi_box [list $x $y $x $y]
   }

@@ -10,60 +10,93 @@ sent out on four egress buses with a forwarded clock. The chip is one flat IHP S
 
 ![Routed chip](runs/layout.png)
 
-**Status.** main holds the work toward release 1.3, a full-layer respin with the function and
-register map of 1.2 and fewer SRAM accesses. Its sources already hold the 1.2 change as ordinary
-RTL and bench (bit 5 of IRQ_STATUS and IRQ_EN are now scan flops), and `make signoff` builds it
-as `colesberg`. Nothing of 1.3 is signed off yet; the figures below are still those of 1.2.
-Release 1.2 (commit acd48fe) is **signed off**. It is a metal-only revision of
-release 1.1 that adds an interrupt on corrected connection-memory words (IRQ_STATUS and IRQ_EN
-bit 5, CM_CE) and reads REV 0x02. Its release run `2026-12-25_signoff_release_1_2`, one
-`make signoff` from a clean checkout beside the project with sign-off's release bars, rebuilt
-release 1.1 (its database equal to the 1.1 release's), read **SIGNOFF PASS** for it as
-`colesberg` and **SIGNOFF PASS** for the change as `colesberg_eco`, in func, shift and capture
-at every corner, with the lock and the recorded figures compared and every own check passed. The
-change was wired from 17 spare cells in Metal1 to Metal5 and Via1 to Via4 alone: no cell was
-added, removed, moved or resized, and every other layer of the GDS equals the rebuilt 1.1 GDS.
-Release 1.1 (commit c1c1081) and release 1.0 (commit 76523a9) were signed off before it. The
-die is 2584.8 x 3900 um (10.08 mm2), with a core of 1804.8 x 3118.5 um at 52.7% routed
-utilization. **Open:** no test patterns are delivered, since no ATPG tool is on the machine,
-and the two new flops are in no scan chain. The other known weaknesses are listed under
-Release 1.2.
+**Status.** Release 1.2 (commit acd48fe, run `2026-12-25_signoff_release_1_2`) is **signed off**
+and is the current product. main holds release 1.3, a full-layer respin with the function and
+register map of 1.2 that takes out the SRAM accesses that no output needs. **1.3 is not signed
+off.** Its first development run, `2026-12-25_signoff_dev_1_3` at commit f73bf5b, met both power
+goals (144.85 mW against 164, SRAMs 18.63 mW against 40) and passed 28 sign-off checks, and the
+differential simulation found no differing pin in any cycle of the 11 bench runs against 1.2.
+It failed output setup at `egr_data[21]` (-0.873 ns, since fixed in the ECO stage and passed on
+that run's database) and the project's utilization band (53.16% against 52 +/- 1%). Open: the
+utilization, a full run of the final design with `--record`, and the release run. No test
+patterns are delivered, since no ATPG tool is on the machine.
 
 ## Targets and measured results
 
-Figures are those of `colesberg_eco` (release 1.2) in run `2026-12-25_signoff_release_1_2`
-(`runs/2026-12-25_signoff_release_1_2.rst`) at commit acd48fe. SRAM timing rests on the kit's Liberty at each
-corner; the fast corner uses the kit's -55 C SRAM view. Port margins are from
-`scripts/port_margins.sh` on the run's layout and extraction.
+Figures are those of release 1.3's development run `2026-12-25_signoff_dev_1_3`
+(`runs/2026-12-25_signoff_dev_1_3.rst`) at commit f73bf5b, whose checkout held no lock to
+compare, except the egress setup figure, which comes from that run's database rerun from the ECO
+stage with the reordered delay chain (partial signoff run: slack, electrical, clocks). SRAM
+timing rests on the kit's Liberty at each corner. Power is at the typical corner only, and its
+SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estimate.
 
-| Target | Specification | Measured | State |
+| Target | Specification or goal | Measured | State |
 |---|---|---|---|
 | Throughput, VT1.5 each way | 1344 | 1344 delivered, every byte checked (bench workload) | met |
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
-| Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles in every frame (bench, ALIGN_DEPTH 64) | met |
-| CM_CE interrupt | set on a corrected ICM or ECM word, write-1 clear, enabled onto `irq_n` | bench run `cm_ce_irq` passes on the patched RTL and the release 1.2 netlist (gate-level) | met |
-| Metal-only change | Metal1 to Metal5 and Via1 to Via4 only | 0 cells added, removed, moved or resized; 50 nets rerouted of 50 touched; 30 other layers equal to 1.1 | met |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.505 ns (func, egr_data[21]), +0.528 ns (shift and capture) | met |
-| Hold | every corner, every mode | +0.149 ns slow, +0.089 ns typical, +0.032 ns fast (SRAM input pins) | met |
-| Scan capture | 40 ns, tester inputs 1 to 10 ns, outputs 10 ns | setup +0.528 ns, hold +0.032 ns | met |
-| Ingress input delay | 5.8 ns max, 1.0 ns min | setup +2.191 ns, hold +0.368 ns | met |
-| Egress output delay | 5.1 ns, 1.0 ns hold, 10 pF | setup +0.505 ns, hold +0.169 ns (fast) | met |
-| SPI and interrupt outputs | 40 ns, 8 pF | spi_miso +0.570 ns, irq_n +1.180 ns | met |
-| Clock-pin slew | at most 150 ps at typical | 88.9 ps worst | met |
-| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.841 ns cclk (shift, capture) worst | met |
-| Fanout | at most 8 | 8 worst | met |
-| Antenna | ratio at most 200 | no net over (sign-off); 2 SRAM-input nets at 208.4 and 208.5 under a stricter deck outside sign-off, as in 1.1 | met |
-| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 2.874 ns and 0.396 ns at slow (`scripts/lclk_tree.tcl`) | met |
-| Core utilization | 52% | 52.7% routed (spares included, decap and fill left out) | met |
-| Spare cells | about 60 clusters | 72 clusters; 17 cells used by the change, 703 left | met |
-| Static IR drop | 3% per rail | VDD 0.457% | met |
-| Power, workload, typical | reported | 174.1 mW (77.1 mW pads, 48.6 mW SRAMs, 24.7 mW clock) | estimate |
-| Scan | at least 8 chains | 16 chains, every chain flushed on the routed netlist | met |
-| DRC / LVS | clean | DRC passed (3 of 3 items), LVS 28 of 28, for 1.2 and the rebuilt 1.1 | met |
-| Die | fixed outline | 2584.8 x 3900 um (10.08 mm2), core 1804.8 x 3118.5 um | frozen |
+| Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles (bench, ALIGN_DEPTH 64) | met |
+| Function of 1.2 | every output pin equal to 1.2 in every cycle after reset | 0 differing cycles in 11 bench runs (`scripts/diff_sim.sh`) | met |
+| Power, workload, typical | goal at most 164 mW | 144.85 mW (pads 77.15, SRAMs 18.63, clock 25.39) | met (estimate) |
+| SRAM power, workload, typical | goal at most 40 mW | 18.63 mW by sign-off; about 40.1 mW by Liberty energy per counted access | met by sign-off's figure |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.625 ns worst (spi_miso) after the ECO rerun; -0.873 ns at `egr_data[21]` in the run itself | open until the final run |
+| Hold | every corner, every mode | +0.047 ns fast, +0.086 ns typical, +0.121 ns slow | met |
+| Scan shift and capture | 40 ns | setup +0.720 ns, hold +0.047 ns | met |
+| Clock-pin slew | at most 150 ps at typical | 134.0 ps worst | met |
+| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.805 ns cclk (shift, capture) worst | met |
+| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.041 ns and 0.391 ns at slow (`scripts/lclk_tree.tcl`) | met |
+| Core utilization | 52% (project band 52 +/- 1%) | 53.16% routed | **missed** |
+| Spare cells | about 70 clusters as in 1.1 | 83 clusters | **missed** (placer changed for the next run) |
+| Static IR drop | 3% per rail | VDD 0.414% | met |
+| Scan | 16 chains on the same pads | 16 chains, every chain flushed on the routed netlist | met |
+| DRC / LVS | clean | DRC passed (3 of 3 items), LVS 28 of 28 | met |
+| Die | fixed outline | 2584.8 x 3900 um, core 1804.8 x 3118.5 um, pins and macros as 1.2 | met |
 
-The power figure is an estimate: its activity comes from a simulation without cell delays,
-so glitch power is left out.
+## Release 1.3
+
+- What changes, in the RTL only, with the register map and the behaviour at the pins of 1.2
+  (REV stays 0x02, since REV names the register map):
+  - Ingress bank writes: each bank's data register collects a word's four bytes, and the word
+    is written once with every lane, at its fourth byte (252 writes per bank and row, 1008
+    before).
+  - Ingress bank reads: a bank is read in a slot only when some enabled egress field takes it.
+    Each bank registers the four `en` and `src` fields at edge 2 and forms its read enable
+    ahead of edge 3, with no term from the decoder's uncorrectable output.
+  - Egress bank writes: a slot that a port does not take is written once, at byte 0, with the
+    idle byte in lanes 0 to 2 (480 writes per bank and row with the map off, 1440 before). The
+    one difference at the pins is an IDLE write that lands between byte 0 and byte 2 of such a
+    slot (`doc/interface.rst`, section IDLE).
+  - The data lanes and the egress lane and byte registers load only on an access.
+  - The 1.2 change is now ordinary source: bit 5 of IRQ_STATUS and IRQ_EN are scan flops.
+- Power: sign-off reads 48.6 mW for the 1.2 SRAMs where the Liberty's energy per access and the
+  counted accesses give 64.2 mW. The gap is in the command's accounting: OpenSTA takes the
+  SRAM clock pin's `when` conditions with independent pins, and our wrappers tie each port's
+  memory enable to its write or read enable, so a port enabled a fraction d of the time is
+  charged d squared. The goals stay on sign-off's figure, which for 1.3 is 18.63 mW; counted
+  by energy per access, the 1.3 SRAMs draw about 40.1 mW (`runs/2026-12-25_power_1_2.rst`,
+  `runs/2026-12-25_signoff_dev_1_3.rst`).
+- New own checks: `scripts/access_counts.sh` counts enabled SRAM edges per macro and row on the
+  workload, and `scripts/access_model.py` predicts them from the map (exact on all 720 counts of
+  whole rows, for 1.2 and 1.3). `scripts/diff_sim.sh` runs every bench run on `rtl/` and on
+  release 1.2 (rtl/ of acd48fe with its RTL patch, taken from git) side by side and compares
+  every output pin in every cycle after reset. `scripts/power_groups.py` splits sign-off's
+  instance power into pads, each SRAM kind, clock, registers, logic and leakage. Each was seen to
+  fail on its bad inputs (`tests/cases/access/`, `power_groups/`, `diffsim/`).
+- Implementation: the 1.2 floorplan, pad ring and macro places, with the flow of 1.1. The ECO
+  stage now reorders an egress delay chain that legalization split around an obstacle.
+- Open and listed:
+  - Routed utilization 53.16% against the band 52 +/- 1% that `scripts/check_targets.py`
+    holds. The levers add 143 scan flops with their ties, clock buffers and hold cells, and the
+    spare placer made 11 clusters too many. For the next run the spare placer leaves out a
+    register far from the others, the bank address registers load in every cycle again, and
+    flops without a reset share their tie-high cells, up to eight pins a cell in a 30 um square
+    (3,280 of 4,396 cells on the first run's placement). Together these should bring routed
+    utilization to about 52.6%; they have not yet been through a full run and sign-off.
+  - `runs/signoff.csv` still holds the figures recorded for 1.1 and 1.2; it is renewed from a
+    full run of the final design before the release run.
+  - The IDLE case of lever 3 is not exercised by the bench's runs, so the differential
+    simulation has not yet seen it.
+  - The stricter antenna probe, scan coverage of the new flops by pattern and ATPG remain as
+    in 1.2: no patterns are delivered.
 
 ## Release 1.2
 
@@ -79,7 +112,7 @@ so glitch power is left out.
   Release 1.1 reads REV 0x01, with bit 5 reserved. `doc/interface.rst` gives the recovery
   sequence for a failing map page (mask CM_CE, load the standby page, swap, rewrite the new
   standby page, clear and unmask).
-- How it is built: `rtl/` and `tb/` stay those of 1.1. The change is a patch
+- How it is built, at commit acd48fe: `rtl/` and `tb/` stay those of 1.1. The change is a patch
   (`eco/cm_ce_irq/rtl.patch`, `tb.patch`) that `make eco-src` applies to a copy in
   `build/eco/src`. The flow rebuilds 1.1, compares its tool versions, base layers and instances
   with `runs/2026-12-25_base_digest_release_1_1.txt`, and stops before any edit if they differ.
@@ -121,12 +154,10 @@ so glitch power is left out.
   `--release` (30 checks passed, the specification's limits and the recorded figures among
   them). Its run record sets every figure beside release 1.0's. Later commits change only
   documents, tests, the port-margin script and the picture rule.
-- To build it: `make signoff` on this branch rebuilds 1.1 from the unchanged `rtl/` and signs
-  it off as `colesberg`, with its database in `build/flow/results/ihp-sg13g2/colesberg/base`.
-  `make -f flow/flow.mk finish final-gds` builds it alone. Commit c1c1081 with
-  `make signoff JOBS=8 SIGNOFF_RECORD=--release` in a clean clone (2 h 13 min on 12 cores) is
-  the release run itself. `make base-compare RECORD=runs/2026-12-25_base_digest_release_1_1.txt`
-  compares the tool versions, base layers and instances with the release.
+- To build it: `make signoff JOBS=8` in a clean clone of commit c1c1081 (with
+  `SIGNOFF_RECORD=--release`, 2 h 13 min on 12 cores, it was the release run itself).
+  `make base-compare RECORD=runs/2026-12-25_base_digest_release_1_1.txt` there compares the tool
+  versions, base layers and instances with the release.
 - RTL and bench unchanged from 76523a9 (`git diff 76523a9 c1c1081 -- rtl/ tb/` is empty).
 - Spare cells: 72 clusters made after global placement on a 125 um lattice, denser in the
   centre strip and the SPI area, each of ten gates with their own tie cells and two flops on the
@@ -164,11 +195,13 @@ so glitch power is left out.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants by `signoff`, unit tests, model check, SRAM model check, four-state reset simulation, flow to placement with its checks, `signoff --early` |
+| `make ci` | the test command that CI runs: bench, coverage and mutants by `signoff`, unit tests, model check, SRAM model check, four-state reset simulation, SRAM access counts against their model, flow to placement with its checks, `signoff --early` |
+| `make access` | SRAM accesses per macro and row on the workload run (`scripts/access_counts.sh`), against the prediction from the map (`scripts/access_model.py`) |
+| `make diff-sim` | every bench run on `rtl/` and on release 1.2 (`rtl/` of acd48fe with its RTL patch, from git) side by side, every output pin compared in every cycle after reset |
 | `make sim` | every bench run with Verilator, with a summary line |
 | `make depths` | the skew and workload runs at ALIGN_DEPTH 24 and 48 |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement in `build/flow` |
-| `make signoff` | the whole flow to GDS, a full `signoff` run, the own checks (scan shift, four-state reset, LCLK tree, targets), the hand-off views, the pin map, the spare-cell table, the base digest and the stricter antenna probe; a summary in `build/signoff/summary.txt` |
+| `make signoff` | the whole flow to GDS, a full `signoff` run, the own checks (scan shift, four-state reset, LCLK tree, targets, power by group), the hand-off views, the pin map, the spare-cell table, the base digest, the stricter antenna probe, the access counts and the differential simulation; a summary in `build/signoff/summary.txt` |
 | `make views` | hand-off views of the final layout in `build/views` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) and their check |
 | `make pinmap` | `doc/pinmap.rst` from the final layout, compared with the committed map |
 | `make spare-table` | the spare-cell tables of `doc/integration.rst` from the final layout |
