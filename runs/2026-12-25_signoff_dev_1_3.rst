@@ -133,6 +133,6 @@ The spare placer made 83 clusters where 1.1 and 1.2 have 72. Its SPI area is the
 leaves out any register more than 300 um from the median, and the address registers at the
 banks load in every cycle again, as in 1.2, which takes 76 load enables out. Together these
 are worth about 5,500 um2. With the shared tie cells the three changes should bring routed
-utilization to about 52.6%. A flow run of commit 1a5ab5e's sources (the area build) measured
+utilization to about 52.6%. A flow run of the sources of commit c926fe1 (the area build) measured
 52.62% at global route, with 70 spare clusters, no overflow and 3,301 tie cells shared; its
 routing and sign-off follow, and until they pass the miss is listed.
