@@ -17,9 +17,10 @@ off.** Its first development run, `2026-12-25_signoff_dev_1_3` at commit f73bf5b
 goals (144.85 mW against 164, SRAMs 18.63 mW against 40) and passed 28 sign-off checks, and the
 differential simulation found no differing pin in any cycle of the 11 bench runs against 1.2.
 It failed output setup at `egr_data[21]` (-0.873 ns, since fixed in the ECO stage and passed on
-that run's database) and the project's utilization band (53.16% against 52 +/- 1%). Open: the
-utilization, a full run of the final design with `--record`, and the release run. No test
-patterns are delivered, since no ATPG tool is on the machine.
+that run's database) and the project's utilization band (53.16% against 52 +/- 1%). The area
+changes of commit c926fe1 gave 52.62% at global route with 70 spare clusters in a flow run that
+has not yet been routed and signed off. Open: a full run of the final design with `--record`,
+and the release run. No test patterns are delivered, since no ATPG tool is on the machine.
 
 ## Targets and measured results
 
@@ -95,8 +96,11 @@ SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estima
     full run of the final design before the release run.
   - The IDLE case of lever 3 is not exercised by the bench's runs, so the differential
     simulation has not yet seen it.
-  - The stricter antenna probe, scan coverage of the new flops by pattern and ATPG remain as
-    in 1.2: no patterns are delivered.
+  - The stricter antenna probe, outside sign-off, marks two nets into SRAM `eb1` at 212.1 and
+    208.0 against 200 (208.4 and 208.5 in 1.2); up to 220 may stand on that count.
+  - No ATPG tool is on the machine, so no test patterns are delivered.
+  - One of 20,982 RTL compare points (`u_core.cm_req_wdata[57]`) rests on random cycles, and
+    the netlists are compared with the test inputs at 0 only, as in 1.2.
 
 ## Release 1.2
 
