@@ -136,3 +136,13 @@ are worth about 5,500 um2. With the shared tie cells the three changes should br
 utilization to about 52.6%. A flow run of the sources of commit c926fe1 (the area build) measured
 52.62% at global route, with 70 spare clusters, no overflow and 3,301 tie cells shared; its
 routing and sign-off follow, and until they pass the miss is listed.
+
+Bad inputs
+----------
+
+``tests/checks/run_bad_inputs.sh`` on this run's build: ``BAD INPUTS PASS: all 55 cases fail as
+expected``, the new ones among them (a monitor log whose total disagrees with its rows, a row
+count raised by one, the 1.3 model on 1.2 counts, an unparsed and an inconsistent
+``instances.tsv``, and egress scan muxes that pass functional data in test mode, which the bench
+passes and the differential simulation fails with 534 differing cycles). The two cases of the
+metal-only change's ECO check were not run, since this build holds no metal-only change.
