@@ -134,8 +134,13 @@ leaves out any register more than 300 um from the median, and the address regist
 banks load in every cycle again, as in 1.2, which takes 76 load enables out. Together these
 are worth about 5,500 um2. With the shared tie cells the three changes should bring routed
 utilization to about 52.6%. A flow run of the sources of commit c926fe1 (the area build) measured
-52.62% at global route, with 70 spare clusters, no overflow and 3,301 tie cells shared; its
-routing and sign-off follow, and until they pass the miss is listed.
+52.62% at global route, with 70 spare clusters, no overflow and 3,301 tie cells shared, and
+52.63% routed (702,322 um2 of cells, less than 1.2's 708,062). Its ECO stage reordered the
+chain of ``egr_data[21]`` again (seven cells), and a partial signoff run on its GDS and database
+(slack, electrical, clocks) passed all 57 slack items, 28 electrical and 30 clock items:
+setup +0.219 ns at the slow corner (ECM word to ``eb0``'s read enable, a path that 1.3 does not
+change), hold +0.047 ns. A full signoff run of that layout, with ``--record``, is still to come,
+and until it passes the utilization miss is listed.
 
 Bad inputs
 ----------

@@ -18,8 +18,10 @@ goals (144.85 mW against 164, SRAMs 18.63 mW against 40) and passed 28 sign-off 
 differential simulation found no differing pin in any cycle of the 11 bench runs against 1.2.
 It failed output setup at `egr_data[21]` (-0.873 ns, since fixed in the ECO stage and passed on
 that run's database) and the project's utilization band (53.16% against 52 +/- 1%). The area
-changes of commit c926fe1 gave 52.62% at global route with 70 spare clusters in a flow run that
-has not yet been routed and signed off. Open: a full run of the final design with `--record`,
+changes of commit c926fe1 gave 52.63% routed with 70 spare clusters in a flow run to the filled
+GDS, on which a partial signoff run (slack, electrical, clocks) passed all 57 slack items: setup
++0.219 ns (ECM word to `eb0`'s read enable), hold +0.047 ns. That layout has not had a full
+signoff run. Open: a full run of the final design with `--record`,
 and the release run. No test patterns are delivered, since no ATPG tool is on the machine.
 
 ## Targets and measured results
@@ -91,7 +93,8 @@ SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estima
     register far from the others, the bank address registers load in every cycle again, and
     flops without a reset share their tie-high cells, up to eight pins a cell in a 30 um square
     (3,280 of 4,396 cells on the first run's placement). Together these should bring routed
-    utilization to about 52.6%; they have not yet been through a full run and sign-off.
+    utilization to about 52.6%. A flow run of them gave 52.63% routed; it has not yet had a full
+    signoff run.
   - `runs/signoff.csv` still holds the figures recorded for 1.1 and 1.2; it is renewed from a
     full run of the final design before the release run.
   - The IDLE case of lever 3 is not exercised by the bench's runs, so the differential
