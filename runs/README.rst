@@ -224,3 +224,14 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed (3 of 3), LVS 28 of 28
      - 732,190 um2 of cells, 53.16% routed
+   * - ``2026-12-25_area_1_3``
+     - c926fe1
+     - flow to the filled GDS with shared reset tie cells, the spare placer's median filter and
+       ungated bank address registers, then a partial signoff run (slack, electrical, clocks):
+       all items passed; record in ``2026-12-25_signoff_dev_1_3.rst``
+     - +0.219
+     - 0
+     - +0.047 (fast)
+     - 0
+     - not run
+     - 702,322 um2 of cells, 52.63% routed, 70 spare clusters
