@@ -4,7 +4,7 @@ First 1.3 development run
 Run: ``make signoff JOBS=8 SIGNOFF_RECORD=--record SIGNOFF_RUN=2026-12-25_signoff_dev_1_3`` in a
 second checkout of commit f73bf5b (the levers of commit 4c7cc33 in ``rtl/``), on 14 cores. The
 checkout stood outside the project folder, so ``lock`` had nothing to compare. The flow took
-2 h 00 min to the sealed and filled GDS (beside CI and helper builds), the signoff run 47 min
+2 h 00 min to the sealed and filled GDS (beside CI and other builds), the signoff run 47 min
 (DRC 2750 s with other work on the machine), the own checks 4 min.
 
 ::
