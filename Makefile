@@ -3,7 +3,7 @@ JOBS ?= 8
 SIGNOFF_CONFIG := signoff/colesberg.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci test cases model-check unit sram-models sim depths reset-4state access diff-sim bench eco \
+.PHONY: help ci test cases model-check unit sram-models sim depths reset-4state access diff-sim idle-case bench eco \
         synth place check-floorplan early signoff views pinmap spare-table base-digest base-compare \
         check-selftest clean
 
@@ -14,6 +14,7 @@ help:
 	@echo "make sim           every bench run with Verilator, with a summary"
 	@echo "make access        SRAM accesses per macro and row on the workload run, against the model's prediction"
 	@echo "make diff-sim      every bench run on this RTL and on release 1.2 side by side, every output pin compared"
+	@echo "make idle-case     this RTL and release 1.2 side by side through IDLE writes swept across the switch's slots"
 	@echo "make place         synthesis, floorplan, power grid and placement (build/flow)"
 	@echo "make signoff       the whole flow to GDS, a full signoff run and the own checks on the layout"
 	@echo "                   (SIGNOFF_RECORD=--record renews runs/signoff.csv)"
@@ -58,6 +59,10 @@ access:
 diff-sim:
 	scripts/diff_sim.sh
 
+# The one difference from release 1.2 that may be seen at the pins, shown and bounded
+idle-case:
+	scripts/idle_case.sh
+
 # SIGNOFF, FUNCTION
 # Each partial run gets its own folder, since a run empties the folder it writes.
 bench:
@@ -78,7 +83,7 @@ early: place
 	  --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-ci test: bench unit model-check sram-models reset-4state access place check-floorplan early
+ci test: bench unit model-check sram-models reset-4state access idle-case place check-floorplan early
 
 signoff:
 	$(MAKE) -f flow/flow.mk finish final-gds NUM_CORES=$(JOBS)

@@ -310,7 +310,8 @@ that it moved.
      - The reference is ``rtl/`` of acd48fe with the 1.2 RTL patch from the same commit applied,
        both taken from git.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
-       the 1.2 RTL patch from the same commit); the release 1.3 run
+       the 1.2 RTL patch from the same commit); the IDLE case test (``scripts/idle_case.sh``),
+       which shows the case and no other difference; the release 1.3 run
    * - 26
      - The power arithmetic did not carry the goals. The per-access energies give 1014 nJ per
        full-load row for 1.2, which over the workload's 38.5 rows (about 9.5 with the map off)
@@ -343,7 +344,8 @@ that it moved.
        and byte 2 of such a slot, is stated in the interface document, section IDLE, and is the
        one difference that the differential simulation may list.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
-       the 1.2 RTL patch from the same commit); the release 1.3 run
+       the 1.2 RTL patch from the same commit); the IDLE case test (``scripts/idle_case.sh``),
+       which shows the case and no other difference; the release 1.3 run
    * - 29
      - The workload window of the power goal spends about a quarter of its rows with the map
        disabled, a state that a line card sees only after power-up, and so rewards the word-wide
@@ -359,7 +361,8 @@ that it moved.
        interface document says so. This stands only because the differential simulation shows
        the two releases identical at the pins, apart from the IDLE case of row 28.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
-       the 1.2 RTL patch from the same commit); the release 1.3 run
+       the 1.2 RTL patch from the same commit); the IDLE case test (``scripts/idle_case.sh``),
+       which shows the case and no other difference; the release 1.3 run
    * - G
      - Release 1.2's power report: each ingress bank is written once per payload byte with a
        one-lane mask, 1008 writes per bank and row, about 3.1 mW per bank by energy per access

@@ -413,7 +413,8 @@ at 0, or an uncorrectable word), and an egress tributary whose ECM field is enab
 such a slot carries it. Release 1.3 writes the idle byte into all three bytes of such a slot at
 once, at byte 0 of the slot in the switch. An IDLE write that takes effect between byte 0 and
 byte 2 of that slot therefore leaves the earlier value in bytes 1 and 2 of the tributary in that
-row, where release 1.2 sends the new value in them. This is the one difference between releases
+row, where release 1.2 sends the new value from the first byte after the write takes effect
+(bytes 1 and 2, or byte 2 alone). This is the one difference between releases
 1.2 and 1.3 that can be seen at the pins.
 
 Error counters (0x09 to 0x0C)

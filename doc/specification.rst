@@ -252,7 +252,8 @@ byte is written at the same edge as in release 1.2, and every byte of every slot
 bank holds a value written in the current row, so an egress bank never holds a stale map result.
 The banks hold what release 1.2 wrote, except where an IDLE write reaches edge 6 between byte 0
 and byte 2 of a slot that is not taken. Lanes 1 and 2 of that slot then keep the earlier idle
-byte, where release 1.2 wrote the new one.
+byte, where release 1.2 wrote the new one into the lanes written after the IDLE write took
+effect (lanes 1 and 2, or lane 2 alone).
 
 No bank address needs an adder after the decoder. The edge-2 register at each ingress bank
 holds the word address of byte 0, ``half*256 + trib[b]/4``, and bytes 1 and 2 add 84 words
@@ -977,6 +978,13 @@ Runs outside the bench:
   Switch.
 - the access counts (``scripts/access_counts.sh``), which count the enabled clock edges of every
   SRAM port per row on the workload run, with map-off and full-load rows apart
+- the IDLE case test (``scripts/idle_case.sh``), which runs this RTL and the release 1.2 RTL side
+  by side on a map whose enabled ECM fields name slots that the ICM gives to no port (enable at
+  0 or an uncorrectable word), sweeps IDLE writes across the three bytes of those slots and of
+  others, and compares every output pin in every cycle after reset. It passes only if every
+  difference is in byte 1 or 2 of such a slot, in the row of the write, with the earlier idle
+  byte where release 1.2 has the new one, and if every such byte that the release 1.2 switch
+  predicts is seen.
 
 Revisions
 =========
@@ -1007,7 +1015,8 @@ bank accesses only:
 
 At the pins the two releases differ only in an IDLE write that reaches the switch between byte 0
 and byte 2 of a slot that an egress port does not take (section Switch). Release 1.3 then keeps
-the earlier idle byte in bytes 1 and 2 of that slot, where 1.2 has the new one.
+the earlier idle byte in bytes 1 and 2 of that slot, where 1.2 has the new one in the bytes
+after the write took effect.
 
 Release 1.2 keeps every layer below Metal1 and every layer from TopVia1 up (the pad ring and the
 seal ring included) exactly as release 1.1 built them, and changes only Metal1 to Metal5 and

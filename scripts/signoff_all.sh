@@ -2,7 +2,8 @@
 # The whole sign-off after the flow: the signoff run in every mode at every corner, the project's
 # own checks on the same layout, the power by group, the hand-off views with their check, the pin map
 # (compared with the committed map), the spare-cell table, the base-layer digest, the stricter antenna
-# probe, the SRAM access counts against their model and the differential simulation against release 1.2.
+# probe, the SRAM access counts against their model, the differential simulation against release 1.2
+# and the IDLE case test.
 # Every step runs, whatever the one before gave.
 # A step that fails is open only where tb/pending has a row for it (signoff's own rows for
 # the signoff run, the step's name for the others); any other failure fails the whole.
@@ -63,6 +64,9 @@ mkdir -p build/access build/diffsim
 access_counts=$!
 scripts/diff_sim.sh > build/diffsim/check.log 2>&1 &
 diff_sim=$!
+mkdir -p build/idle_case
+scripts/idle_case.sh > build/idle_case/check.log 2>&1 &
+idle_case=$!
 
 # The signoff run exits 0 for PASS and OPEN (every miss listed) and 1 for FAIL; its verdict
 # line goes into the summary.
@@ -99,6 +103,9 @@ step access_counts sh -c "cat build/access/check.log; exit $access_status"
 wait $diff_sim
 diff_status=$?
 step diff_sim sh -c "cat build/diffsim/check.log; exit $diff_status"
+wait $idle_case
+idle_status=$?
+step idle_case sh -c "cat build/idle_case/check.log; exit $idle_status"
 
 echo "${verdicts[colesberg]}  colesberg: every step" | tee -a "$summary"
 echo "=== summary"

@@ -55,7 +55,7 @@ unchanged() {
 # Bad inputs that come from the design are derived from BUILD, which is only
 # read, into the work folder.
 for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models pinmap spare_table spare_sinks \
-  base_digest access_counts power_groups diff_sim eco_check; do
+  base_digest access_counts power_groups diff_sim idle_case eco_check; do
   rm -rf "${work:?}/$check"
   mkdir -p "$work/$check"
 done
@@ -298,6 +298,22 @@ cp -r rtl "$dir/rtl"
 derive diff_sim patch -p1 --fuzz=0 -d "$dir/rtl" -i "$PWD/tests/cases/diffsim/scan_mux_functional.patch"
 expect diff_sim scan_mux_functional '^DIFFSIM FAIL' '^FAIL +test=powerup .*pin differences not allowed: [1-9]' \
   env DIFFSIM_RTL="$dir/rtl" DIFFSIM_BUILD="$dir/build" DIFFSIM_RUNS=powerup scripts/diff_sim.sh
+
+# IDLE CASE
+# Release 1.3 taking the new idle byte a cycle late, leaving lane 2 unwritten, and writing unassigned
+# slots byte by byte as 1.2 does, which hides the case the test must show.
+for case in idle_late lane_2_unwritten byte_by_byte; do
+  rm -rf "$work/idle_case/$case"
+  mkdir -p "$work/idle_case/$case"
+  cp -r rtl "$work/idle_case/$case/rtl"
+  derive idle_case patch -p1 --fuzz=0 -d "$work/idle_case/$case/rtl" -i "$PWD/tests/cases/idle/$case.patch"
+done
+expect idle_case idle_late '^IDLE_CASE FAIL' 'RESULT FAIL: [0-9]+ cycles with other differences' \
+  env IDLE_RTL="$work/idle_case/idle_late/rtl" IDLE_BUILD="$work/idle_case/idle_late/build" scripts/idle_case.sh
+expect idle_case lane_2_unwritten '^IDLE_CASE FAIL' 'RESULT FAIL: [0-9]+ cycles with other differences' \
+  env IDLE_RTL="$work/idle_case/lane_2_unwritten/rtl" IDLE_BUILD="$work/idle_case/lane_2_unwritten/build" scripts/idle_case.sh
+expect idle_case byte_by_byte '^IDLE_CASE FAIL' 'RESULT FAIL: no IDLE-case difference seen' \
+  env IDLE_RTL="$work/idle_case/byte_by_byte/rtl" IDLE_BUILD="$work/idle_case/byte_by_byte/build" scripts/idle_case.sh
 
 # POWER GROUPS
 expect power_groups unparsed '^POWER GROUPS FAIL' 'unparsed line' \

@@ -84,6 +84,10 @@ SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estima
   every output pin in every cycle after reset. `scripts/power_groups.py` splits sign-off's
   instance power into pads, each SRAM kind, clock, registers, logic and leakage. Each was seen to
   fail on its bad inputs (`tests/cases/access/`, `power_groups/`, `diffsim/`).
+  `scripts/idle_case.sh` runs `rtl/` and release 1.2 side by side through 82 IDLE writes swept
+  across the slots of the switch, on a map whose enabled ECM fields name slots given to no
+  port. Run on the 1.3 RTL (`make idle-case`), it showed 85 differing cycles, every one of them the IDLE case and
+  every predicted byte seen, and it fails on its three bad inputs (`tests/cases/idle/`).
 - Implementation: the 1.2 floorplan, pad ring and macro places, with the flow of 1.1. The ECO
   stage now reorders an egress delay chain that legalization split around an obstacle.
 - Open and listed:
@@ -97,8 +101,6 @@ SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estima
     signoff run.
   - `runs/signoff.csv` still holds the figures recorded for 1.1 and 1.2; it is renewed from a
     full run of the final design before the release run.
-  - The IDLE case of lever 3 is not exercised by the bench's runs, so the differential
-    simulation has not yet seen it.
   - The stricter antenna probe, outside sign-off, marks two nets into SRAM `eb1` at 212.1 and
     208.0 against 200 (208.4 and 208.5 in 1.2); up to 220 may stand on that count.
   - No ATPG tool is on the machine, so no test patterns are delivered.
