@@ -262,15 +262,129 @@ proc route_detailed {} {
 # Each round of repair routes the repaired nets again, and the new routes
 # can break the rule on other nets: in the release run three rounds went
 # from 10 nets to 1, 2 and 1, and the last, net19390 at ratio 240 against
-# 200, stayed. Up to six rounds are run, and each repairs every net within
-# 20% of its limit, so that a net close to it is not left to the next
-# round's routes.
+# 200, stayed. Each round repairs every net within 20% of its limit, so
+# that a net close to it is not left to the next round's routes. Rounds
+# stop once one leaves no fewer nets, since the diodes under the pins
+# below take what is left.
 route_detailed
-for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
+set violations [check_antennas]
+for {set round 0} {$round < 6 && $violations} {incr round} {
   repair_antennas -ratio_margin 20
   route_detailed
+  set left [check_antennas]
+  if {$left >= $violations} {
+    set violations $left
+    break
+  }
+  set violations $left
 }
+
+# DIODES UNDER THE PIN
+# With Metal1 closed to routing, the router joins a diode placed beside the
+# gate through Metal3, so a long Metal2 run that ends on the gate keeps its
+# ratio. In the area build u_core.eb1.wr_data[12] ended on a hold buffer
+# after 411 um of Metal2 and stayed at 763 against 200 through six rounds
+# with six diodes. A gate still in violation gets a diode in the nearest
+# site of the rows just above and below, under its pin, which a Metal2
+# stub reaches from the pin's via. Decap cells give way to it there: that
+# hold buffer stood in the last row under eb1's halo, with decap in the
+# three rows below.
+proc antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)} $line -> name]} {
+      set pin $name
+    } elseif {[string match {*(VIOLATED)*} $line] && $pin ne ""} {
+      lappend pins $pin
+    }
+  }
+  close $stream
+  return [lsort -unique $pins]
+}
+
+# The decap cells in a site, or "taken" if a row is missing or another cell is there.
+proc site_decaps {x y width} {
+  set block [ord::get_db_block]
+  set inside 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && [$box xMax] >= $x + $width} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return taken
+  }
+  set decaps {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box xMax] > $x && [$box xMin] < $x + $width && [$box yMax] > $y && [$box yMin] < $y + 3780} {
+      if {![string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+        return taken
+      }
+      lappend decaps $inst
+    }
+  }
+  return $decaps
+}
+
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set pin_diodes 0
+set decaps_removed 0
+for {set round 0} {$round < 2 && [check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas_left.log]} {incr round} {
+  global_route -start_incremental
+  foreach name [antenna_pins $::env(REPORTS_DIR)/5_4_eco_antennas_left.log] {
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "antenna report names $name, which is not in the design"
+    }
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set x [expr {(($pin_x - 720) / 480) * 480}]
+    set inst_y [[$inst getBBox] yMin]
+    set placed 0
+    foreach step {-1 1 -2 2 -3 3} {
+      set y [expr {$inst_y + $step * 3780}]
+      set decaps [site_decaps $x $y 1440]
+      if {$decaps eq "taken"} {
+        continue
+      }
+      foreach decap $decaps {
+        odb::dbInst_destroy $decap
+        incr decaps_removed
+      }
+      set diode [odb::dbInst_create $block $diode_master "ANTENNA_PIN_$pin_diodes"]
+      foreach row [$block getRows] {
+        if {[[$row getBBox] yMin] == $y} {
+          $diode setOrient [$row getOrient]
+        }
+      }
+      $diode setLocation $x $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect [$iterm getNet]
+      incr pin_diodes
+      set placed 1
+      utl::info FLW 192 "Diode [$diode getName] under $name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um."
+      break
+    }
+    if {!$placed} {
+      utl::warn FLW 193 "No site within three rows of $name for a diode."
+    }
+  }
+  global_connect
+  global_route -end_incremental
+  route_detailed
+}
+utl::info FLW 194 "$pin_diodes diodes placed under gate pins, in place of $decaps_removed decap cells."
+
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {[check_antennas]} {
+  error "antenna violations remain after repair; see 5_4_eco_antennas.log"
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
