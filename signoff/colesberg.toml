@@ -145,3 +145,13 @@ reason = "the block flag changes only while spi_cs_n is high or rst_n holds the 
 name = "cm_ce_never_set"
 build = '''sed -i "s/count_event\[0\] | count_event\[2\]/1'b0/" rtl/colesberg_regfile.sv && grep -q "{1'b0, irq_event}" rtl/colesberg_regfile.sv'''
 fails = "bench"
+
+# POWER GOALS OF RELEASE 1.3
+# The workload run at the typical corner, as release 1.2 was measured.
+[[goal]]
+figure = "power_mw"
+max = 164
+
+[[goal]]
+figure = "macro_power_mw"
+max = 40
