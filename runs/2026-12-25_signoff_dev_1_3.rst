@@ -27,9 +27,12 @@ belong to this layout, not to the final one, and are renewed before the release.
 Power
 -----
 
-The goals passed with room: 144.85 mW in all (goal 164) and 18.63 mW in the SRAMs (goal 40),
-at the typical corner on the workload run, as sign-off counts it. By group (mW,
-``scripts/power_groups.py``):
+The power figures were within the goals with room: 144.85 mW in all (goal 164) and 18.63 mW in
+the SRAMs (goal 40), at the typical corner on the workload run, as sign-off counts it. The
+configuration did not yet hold the two power goals, so the four goals that ``goals`` passed in
+this run are the locked ones (throughput, die area, no signal wire on TopMetal1 and TopMetal2).
+The power goals were added to ``signoff/colesberg.toml`` after run
+``2026-12-25_signoff_record_1_3``. By group (mW, ``scripts/power_groups.py``):
 
 ============  ========  ========  ========
 Group         1.2       1.3       Change

@@ -235,3 +235,25 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - not run
      - 702,322 um2 of cells, 52.63% routed, 70 spare clusters
+   * - ``2026-12-25_signoff_record_1_3`` (first attempt)
+     - 3baf832
+     - full signoff run with ``--record`` on the area build: every check and own check passed
+       but ``antenna``, one gate at ratio 763.69 against 200 after six diode rounds; record in
+       ``2026-12-25_signoff_record_1_3.rst``
+     - +0.219
+     - 0
+     - +0.047 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 702,322 um2 of cells, 52.63% routed
+   * - ``2026-12-25_signoff_record_1_3``
+     - 0f0e4f0
+     - the area build rerun from the ECO stage with a diode under the gate's pin, then a full
+       signoff run with ``--record``: SIGNOFF PASS, every own check passed, power 145.72 mW
+       (SRAMs 18.63 mW); ``runs/signoff.csv`` renewed
+     - +0.219
+     - 0
+     - +0.047 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 702,305 um2 of cells, 52.63% routed, 70 spare clusters
