@@ -13,45 +13,44 @@ sent out on four egress buses with a forwarded clock. The chip is one flat IHP S
 **Status.** Release 1.2 (commit acd48fe, run `2026-12-25_signoff_release_1_2`) is **signed off**
 and is the current product. main holds release 1.3, a full-layer respin with the function and
 register map of 1.2 that takes out the SRAM accesses that no output needs. **1.3 is not signed
-off.** Its first development run, `2026-12-25_signoff_dev_1_3` at commit f73bf5b, met both power
-goals (144.85 mW against 164, SRAMs 18.63 mW against 40) and passed 28 sign-off checks, and the
-differential simulation found no differing pin in any cycle of the 11 bench runs against 1.2.
-It failed output setup at `egr_data[21]` (-0.873 ns, since fixed in the ECO stage and passed on
-that run's database) and the project's utilization band (53.16% against 52 +/- 1%). The area
-changes of commit c926fe1 gave 52.63% routed with 70 spare clusters in a flow run to the filled
-GDS, on which a partial signoff run (slack, electrical, clocks) passed all 57 slack items: setup
-+0.219 ns (ECM word to `eb0`'s read enable), hold +0.047 ns. That layout has not had a full
-signoff run. Open: a full run of the final design with `--record`,
-and the release run. No test patterns are delivered, since no ATPG tool is on the machine.
+off yet: its release run has not been made.** Its final layout passed a full signoff run with
+`--record`, `2026-12-25_signoff_record_1_3` at commit 0f0e4f0 (`SIGNOFF PASS`, lock compared,
+every own check passing), which renewed `runs/signoff.csv`. Power is 145.72 mW against the goal
+of 164 and the SRAMs 18.63 mW against 40, both judged by sign-off in a partial run on that
+layout after the goals were added to the configuration. The differential simulation finds no
+differing pin in any cycle of the 11 bench runs against 1.2, and the IDLE case test shows the
+one difference that the interface allows and no other. Open: the release run from a clean
+checkout with `--release`, its record, the 1.3 base digest and the 1.3 hand-off documents
+(`doc/pinmap.rst`, `doc/integration.rst`). No test patterns are delivered, since no ATPG tool is
+on the machine.
 
 ## Targets and measured results
 
-Figures are those of release 1.3's development run `2026-12-25_signoff_dev_1_3`
-(`runs/2026-12-25_signoff_dev_1_3.rst`) at commit f73bf5b, whose checkout held no lock to
-compare, except the egress setup figure, which comes from that run's database rerun from the ECO
-stage with the reordered delay chain (partial signoff run: slack, electrical, clocks). SRAM
-timing rests on the kit's Liberty at each corner. Power is at the typical corner only, and its
-SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estimate.
+Figures are those of run `2026-12-25_signoff_record_1_3` (`runs/2026-12-25_signoff_record_1_3.rst`)
+at commit 0f0e4f0, a full signoff run of the final 1.3 layout with the lock compared, not yet
+the release run. The power goals were judged in a partial run (`--only power,goals`) on the same
+layout. SRAM timing rests on the kit's Liberty at each corner. Power is at the typical corner
+only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estimate.
 
 | Target | Specification or goal | Measured | State |
 |---|---|---|---|
 | Throughput, VT1.5 each way | 1344 | 1344 delivered, every byte checked (bench workload) | met |
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles (bench, ALIGN_DEPTH 64) | met |
-| Function of 1.2 | every output pin equal to 1.2 in every cycle after reset | 0 differing cycles in 11 bench runs (`scripts/diff_sim.sh`) | met |
-| Power, workload, typical | goal at most 164 mW | 144.85 mW (pads 77.15, SRAMs 18.63, clock 25.39) | met (estimate) |
+| Function of 1.2 | every output pin equal to 1.2 in every cycle after reset, apart from the IDLE case | 0 differing cycles in 11 bench runs (`scripts/diff_sim.sh`); 85 cycles of the IDLE case and no other in `scripts/idle_case.sh` | met |
+| Power, workload, typical | goal at most 164 mW | 145.72 mW (pads 77.15, SRAMs 18.63, clock 26.35) | met (estimate) |
 | SRAM power, workload, typical | goal at most 40 mW | 18.63 mW by sign-off; about 40.1 mW by Liberty energy per counted access | met by sign-off's figure |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.625 ns worst (spi_miso) after the ECO rerun; -0.873 ns at `egr_data[21]` in the run itself | open until the final run |
-| Hold | every corner, every mode | +0.047 ns fast, +0.086 ns typical, +0.121 ns slow | met |
-| Scan shift and capture | 40 ns | setup +0.720 ns, hold +0.047 ns | met |
-| Clock-pin slew | at most 150 ps at typical | 134.0 ps worst | met |
-| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.805 ns cclk (shift, capture) worst | met |
-| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.041 ns and 0.391 ns at slow (`scripts/lclk_tree.tcl`) | met |
-| Core utilization | 52% (project band 52 +/- 1%) | 53.16% routed | **missed** |
-| Spare cells | about 70 clusters as in 1.1 | 83 clusters | **missed** (placer changed for the next run) |
-| Static IR drop | 3% per rail | VDD 0.414% | met |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.219 ns worst (ECM word to `eb0`'s read enable) | met |
+| Hold | every corner, every mode | +0.047 ns fast, +0.091 ns typical, +0.141 ns slow | met |
+| Scan shift and capture | 40 ns | setup +1.059 ns, hold +0.047 ns | met |
+| Clock-pin slew | at most 150 ps at typical | 113.2 ps worst | met |
+| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.832 ns cclk (shift, capture) worst | met |
+| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.030 ns and 0.361 ns at slow (`scripts/lclk_tree.tcl`) | met |
+| Core utilization | 52% (project band 52 +/- 1%) | 52.63% routed | met |
+| Spare cells | about 70 clusters as in 1.1 | 70 clusters | met |
+| Static IR drop | 3% per rail | VDD 0.320% | met |
 | Scan | 16 chains on the same pads | 16 chains, every chain flushed on the routed netlist | met |
-| DRC / LVS | clean | DRC passed (3 of 3 items), LVS 28 of 28 | met |
+| DRC / LVS / antennas | clean | DRC passed (3 of 3 items), LVS 28 of 28, no antenna violation | met |
 | Die | fixed outline | 2584.8 x 3900 um, core 1804.8 x 3118.5 um, pins and macros as 1.2 | met |
 
 ## Release 1.3
@@ -88,24 +87,25 @@ SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estima
   across the slots of the switch, on a map whose enabled ECM fields name slots given to no
   port. Run on the 1.3 RTL (`make idle-case`), it showed 85 differing cycles, every one of them the IDLE case and
   every predicted byte seen, and it fails on its three bad inputs (`tests/cases/idle/`).
-- Implementation: the 1.2 floorplan, pad ring and macro places, with the flow of 1.1. The ECO
-  stage now reorders an egress delay chain that legalization split around an obstacle.
+- Implementation: the 1.2 floorplan, pad ring and macro places, with the flow of 1.1. Flops
+  without a reset share their tie-high cells, up to eight pins a cell in a 30 um square, which
+  keeps routed utilization at 52.63%. The ECO stage reorders an egress delay chain that
+  legalization split around an obstacle, and puts a diode under the pin of a gate that the
+  diode rounds leave over its antenna ratio, then fails on any violation left.
+- Sign-off: `signoff/colesberg.toml` holds the two power goals beside the locked limits.
 - Open and listed:
-  - Routed utilization 53.16% against the band 52 +/- 1% that `scripts/check_targets.py`
-    holds. The levers add 143 scan flops with their ties, clock buffers and hold cells, and the
-    spare placer made 11 clusters too many. For the next run the spare placer leaves out a
-    register far from the others, the bank address registers load in every cycle again, and
-    flops without a reset share their tie-high cells, up to eight pins a cell in a 30 um square
-    (3,280 of 4,396 cells on the first run's placement). Together these should bring routed
-    utilization to about 52.6%. A flow run of them gave 52.63% routed; it has not yet had a full
-    signoff run.
-  - `runs/signoff.csv` still holds the figures recorded for 1.1 and 1.2; it is renewed from a
-    full run of the final design before the release run.
-  - The stricter antenna probe, outside sign-off, marks two nets into SRAM `eb1` at 212.1 and
-    208.0 against 200 (208.4 and 208.5 in 1.2); up to 220 may stand on that count.
+  - The release run, its record, the 1.3 base digest and the 1.3 hand-off documents.
+    `doc/pinmap.rst` and `doc/integration.rst` are still those of 1.2; the pin map of the final
+    1.3 layout equals it apart from its source line.
+  - The stricter antenna probe, outside sign-off, marks two gates inside SRAM `eb1` at 210.9
+    against 200 (208.4 and 208.5 in 1.2); up to 220 may stand on that count.
+  - Ingress hold at the pins fell from +0.368 to +0.266 ns (slow corner) and egress hold from
+    +0.169 to +0.151 ns (fast corner) against 1.2; the card's budget is in `doc/integration.rst`.
   - No ATPG tool is on the machine, so no test patterns are delivered.
-  - One of 20,982 RTL compare points (`u_core.cm_req_wdata[57]`) rests on random cycles, and
-    the netlists are compared with the test inputs at 0 only, as in 1.2.
+  - Two of 20,982 RTL compare points (`u_core.cm_req_wdata[57]` and `[58]`) rest on random
+    cycles, and the netlists are compared with the test inputs at 0 only.
+  - The new antenna guard of the ECO stage was seen to fail on the first attempt's database by
+    running its lines alone; it has no case in `tests/checks/run_bad_inputs.sh`.
 
 ## Release 1.2
 
