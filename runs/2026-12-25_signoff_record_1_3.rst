@@ -204,11 +204,22 @@ Other checks of the run
 - The stricter antenna probe, outside sign-off, marks 10 markers on 2 gates inside SRAM ``eb1``
   at 210.9 against 200 (up to 220 may stand on that count; 1.2 had 208.4 and 208.5).
 
+Own checks on bad inputs
+------------------------
+
+``CHECKS_WORK=<work> tests/checks/run_bad_inputs.sh build`` on this run's build at commit
+7f41945: ``BAD INPUTS PASS: all 58 cases fail as expected (2 not run, listed above)``, the three
+IDLE case inputs among them::
+
+    ok    idle_case idle_late:   RESULT FAIL: 78 cycles with other differences;
+    ok    idle_case lane_2_unwritten:   RESULT FAIL: 8721 cycles with other differences; 57 predicted IDLE-case bytes not seen;
+    ok    idle_case byte_by_byte:   RESULT FAIL: no IDLE-case difference seen; 85 predicted IDLE-case bytes not seen;
+
+The two cases of the metal-only change's ECO check were not run, since this build holds no
+metal-only change. The ECO stage's antenna guard has no case in the suite.
+
 Not done in this run
 --------------------
 
 - The release run from a clean checkout with ``--release``, which also records the 1.3 base
   digest and gives the hand-off views and ``doc/integration.rst`` of 1.3.
-- ``tests/checks/run_bad_inputs.sh`` was not run on this build. The new IDLE case inputs were
-  run one by one (``tests/cases/idle/``), and each failed as expected.
-
