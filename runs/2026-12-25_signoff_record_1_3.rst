@@ -222,4 +222,5 @@ Not done in this run
 --------------------
 
 - The release run from a clean checkout with ``--release``, which also records the 1.3 base
-  digest and gives the hand-off views and ``doc/integration.rst`` of 1.3.
+  digest. ``doc/pinmap.rst``, ``doc/integration.rst`` and the specification's port margins were
+  taken from this run.

@@ -20,8 +20,7 @@ of 164 and the SRAMs 18.63 mW against 40, both judged by sign-off in a partial r
 layout after the goals were added to the configuration. The differential simulation finds no
 differing pin in any cycle of the 11 bench runs against 1.2, and the IDLE case test shows the
 one difference that the interface allows and no other. Open: the release run from a clean
-checkout with `--release`, its record, the 1.3 base digest and the 1.3 hand-off documents
-(`doc/pinmap.rst`, `doc/integration.rst`). No test patterns are delivered, since no ATPG tool is
+checkout with `--release`, its record and the 1.3 base digest. No test patterns are delivered, since no ATPG tool is
 on the machine.
 
 ## Targets and measured results
@@ -94,9 +93,10 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
   diode rounds leave over its antenna ratio, then fails on any violation left.
 - Sign-off: `signoff/colesberg.toml` holds the two power goals beside the locked limits.
 - Open and listed:
-  - The release run, its record, the 1.3 base digest and the 1.3 hand-off documents.
-    `doc/pinmap.rst` and `doc/integration.rst` are still those of 1.2; the pin map of the final
-    1.3 layout equals it apart from its source line.
+  - The release run, its record and the 1.3 base digest. `doc/pinmap.rst`,
+    `doc/integration.rst` (spare table, margins, power, decap, drop) and the specification's
+    port margins come from the record run; the pin map equals that of 1.2 apart from its source
+    line.
   - The stricter antenna probe, outside sign-off, marks two gates inside SRAM `eb1` at 210.9
     against 200 (208.4 and 208.5 in 1.2); up to 220 may stand on that count.
   - Ingress hold at the pins fell from +0.368 to +0.266 ns (slow corner) and egress hold from
@@ -155,7 +155,7 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
   - Sign-off does not count DRC markers inside the black-boxed pads, and skips the kit's
     optional extra DRC rules on a design over 10,000 cells.
 - `doc/pinmap.rst`, `doc/integration.rst` (spare table, margins) and the specification's
-  margins come from this run.
+  margins came from this run until 1.3's record run replaced them.
 
 ## Release 1.1
 
