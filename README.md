@@ -5,8 +5,8 @@ tributaries on DS1 line cards. Four ingress STS-12 telecom buses (8 bits at 77.7
 aligned into a 103.68 MHz core, switched through four ingress banks, a 4x4 byte crossbar and
 four egress banks under SEC-DED-protected connection memories with hitless page swaps, and
 sent out on four egress buses with a forwarded clock. The chip is one flat IHP SG13G2 design:
-96 pads in the previous part's order around twelve kit SRAMs, some 35,000 instances in all
-(fill and decap aside).
+96 pads in the previous part's order around twelve kit SRAMs, some 32,000 placed cells in
+release 1.3 (fill and decap aside).
 
 ![Routed chip](runs/layout.png)
 
@@ -20,8 +20,8 @@ of 164 and the SRAMs 18.63 mW against 40, both judged by sign-off in a partial r
 layout after the goals were added to the configuration. The differential simulation finds no
 differing pin in any cycle of the 11 bench runs against 1.2, and the IDLE case test shows the
 one difference that the interface allows and no other. Open: the release run from a clean
-checkout with `--release`, its record and the 1.3 base digest. No test patterns are delivered, since no ATPG tool is
-on the machine.
+checkout with `--release`, its record and the 1.3 base digest. No test patterns are
+delivered, since no ATPG tool is on the machine.
 
 ## Targets and measured results
 
