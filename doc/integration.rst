@@ -48,14 +48,17 @@ not a frequency offset. The constraints reserve 3% of each period for setup and 
 as clock uncertainty, and the board's jitter must fit in it. All three input clocks are treated
 as asynchronous to each other.
 
-The LCLK tree reaches every ``lclk`` register at most 2.953 ns after the pad at the slow
-corner, with 0.531 ns of skew (0.247 ns at the fast corner), against the specification's
-3.5 ns and 0.6 ns, as measured by ``scripts/lclk_tree.tcl`` on sign-off's extraction.
+The LCLK tree reaches every ``lclk`` register at most 3.030 ns after the pad at the slow
+corner, with 0.361 ns of skew (0.175 ns at the fast corner), against the specification's
+3.5 ns and 0.6 ns, as measured by ``scripts/lclk_tree.tcl`` on sign-off's extraction in run
+``2026-12-25_signoff_record_1_3``.
 
 Power-up and reset
 ==================
 
-1. Ramp VDD and IOVDD with ``rst_n`` low, and start ``cclk`` and ``lclk``.
+1. Ramp VDD and IOVDD with ``rst_n`` low, and start ``cclk`` and ``lclk``. Hold ``test_mode``
+   and ``scan_en`` low: the ingress input registers take ``ing_data`` AND NOT ``scan_en`` in
+   every mode, so ``scan_en`` high, tied or floating, turns every ingress byte into 0x00.
 2. Hold ``rst_n`` low for at least 16 LCLK cycles (206 ns) with both clocks running. While it
    is low, ``egr_fp`` is low, ``egr_data`` is 0x00, ``irq_n`` is high and ``spi_miso`` is 0
    whenever ``spi_cs_n`` is low. ``egr_clk`` follows ``lclk`` throughout.
@@ -65,7 +68,9 @@ Power-up and reset
    2212 LCLK cycles after each ``ing_fp`` (two rows plus a fixed 20 cycles and half the FIFO
    depth of 64). Each port locks at the next frame start it finds in its skew window, which
    STATUS.TIMING_LOCK and the LOCK register show. The egress ports send the idle byte until
-   three core rows after the lock.
+   three core rows after the lock. A port whose skew is below about 19 LCLK cycles
+   (``K - 13`` at the depth of 64) locks one frame after the timing and sends the idle byte
+   until the frame after the lock.
 5. Load the map, swap the pages and set CTRL.MAP_EN as the interface document describes in
    section Map load and page swap. Until then every egress tributary carries the idle byte,
    because the CM pages hold random data after power-up.

@@ -202,7 +202,7 @@ Pin            Function
 ``page_sel``   page select shared by the chips of a shelf, used when CTRL.PAGE_SRC is
                1, change window in the specification, section Swap
 ``test_mode``  0 for normal operation, 1 for scan
-``scan_en``    scan shift enable, used only while ``test_mode`` is 1
+``scan_en``    scan shift enable, held low while ``test_mode`` is 0
 ``irq_n``      interrupt, active low, driven high and low (see Interrupt)
 =============  ========================================================================
 
@@ -385,8 +385,8 @@ Bit    Name      Set when
                  active)
 1      LOF       an ingress port that was in frame goes out of frame, including a frame that
                  moves out of the skew window
-2      SLIP      a locked alignment FIFO or output FIFO loses lock (marker out of place, underflow
-                 or overflow)
+2      SLIP      a locked alignment FIFO or output FIFO loses lock (no marker at column 14 of
+                 row 0, as after a loss of frame, marker out of place, underflow or overflow)
 3      TIMING    the locked core timing sees its anchor outside +/-2 cycles and relocks
 4      REFUSED   an SPI access to a CM window is refused because a swap is pending
 5      CM_CE     a corrected ICM or ECM word is seen where ICM_CE or ECM_CE counts, also with the

@@ -162,8 +162,13 @@ The read side has two states per port.
   core is within its hold window, which opens ``4*ALIGN_DEPTH/3 + 8`` CCLK cycles before the
   read of column 14 of row 0 (``frame_read``) and closes after it, the reader holds. When the
   core reads column 14 of row 0 with the marker at the head, the reader pops it and locks.
+  In the frame of a timing lock or relock the hold window opens only when the counters are
+  placed, 16 CCLK cycles before ``frame_read``, so a port whose marker reaches its FIFO head
+  earlier (a skew below about ``K - 13`` LCLK cycles) locks one frame later and sends the idle byte
+  through that frame.
 - Locked. The reader pops on every read strobe. At column 14 of row 0 the head must be a
-  marker. A marker anywhere else, an underflow or an overflow unlocks the port and raises SLIP.
+  marker. No marker at column 14 of row 0 (as after a loss of frame), a marker anywhere else,
+  an underflow or an overflow unlocks the port and raises SLIP.
 
 While a port is unlocked or out of frame, the ingress writer writes the idle byte into every
 payload position of that port's bank row, so the unlocked state travels with the data.
@@ -570,11 +575,11 @@ Reset            Resets                                         Keeps
                  CM access, SPI bridge, CCLK data path, LCLK
                  domain, both sides of every FIFO, SPI shift
                  logic and block flag
-CORE_RST         CCLK data path: timing, ingress writer,        register file, page state (but
-                 switch, CM read, egress reader, read sides     see below), CM contents, CM
-                 of the alignment FIFOs, write sides of the     access, SPI, LCLK domain
-                 output FIFOs, hold-off, and both sides of
-                 every FIFO
+CORE_RST         CCLK data path: timing, ingress writer,        register file, page state and
+                 switch, CM read, egress reader, read sides     the map-active state of both
+                 of the alignment FIFOs, write sides of the     halves (but see below), CM
+                 output FIFOs, hold-off, and both sides of      contents, CM access, SPI, LCLK
+                 every FIFO                                     domain
 LINE_RST         LCLK domain: capture, ``ref``, framers,        CCLK data path and timing,
                  write sides of the alignment FIFOs, read       register file, page state, CMs,
                  sides of the output FIFOs, egress framer,      SPI, the LCLK copy of the idle
@@ -592,12 +597,17 @@ Seen from the pins, each reset alone does the following.
   rises is ignored to its end.
 - CORE_RST: the core timing unlocks and relocks at the next anchor, without raising TIMING.
   The alignment and output FIFOs relock, and the egress ports send the idle byte until the
-  hold-off ends. The ingress writer drops the word it was collecting (see Hold-off).
+  hold-off ends, or until the frame after the relock for a port whose marker reached its FIFO
+  head before the counters were placed (see Alignment FIFO and skew window). The ingress writer drops the word it was collecting (see Hold-off).
   ``egr_fp`` is not disturbed. SPI accesses, CM access and register writes
   continue to be accepted, because the path from CM access to the standby SRAM is not held
   by the soft reset. If the soft reset finds ``icm_page != ecm_page`` (between the ICM
   and the ECM flip), it sets ``ecm_page = icm_page`` and clears the pending request. A request
-  that is pending before the ICM flip stays pending and is served after the relock.
+  that is pending before the ICM flip stays pending and is served after the relock. The
+  map-active state of each half is reset by ``rst_n`` only: a soft reset between the ICM and the
+  ECM switch points of a MAP_EN change leaves the halves in different states until the first
+  ECM switch point after the relock, and in that time the active ECM half's corrected and
+  uncorrectable words are counted while the data is held off.
 - LINE_RST: the framers search again and ``egr_fp`` stays low until the next captured
   ``ing_fp``, after which it is at its fixed place again. The egress data registers are reset
   by ``rst_n`` only, so the ports send the idle byte during the reset. The core timing stays
@@ -620,8 +630,10 @@ Seen from the pins, each reset alone does the following.
   dropped. The handoff registers (request toggle, held command and data) are reset by ``rst_n``
   only, so a byte completed just before ``spi_cs_n`` rises is still delivered.
 
-Either soft reset, and ``rst_n``, resets both sides of every alignment and output FIFO and
-releases them together through a handshake, so no FIFO side runs against a stale pointer. No
+Either soft reset, and ``rst_n``, resets both sides of every alignment and output FIFO. The
+soft resets release both sides together through a handshake, so no FIFO side runs against a
+stale pointer. ``rst_n`` releases each side through its own clock's reset synchronizer, a few
+cycles apart, and both sides start from zero. No
 port or FIFO side accepts data while the logic behind it is in reset. The LCLK copy of the
 idle byte is reset by ``rst_n`` only, so a soft line reset keeps the programmed value.
 
@@ -656,7 +668,8 @@ Hold-off
 
 After ``rst_n``, a soft reset or a timing lock or relock, every egress port sends the idle byte
 in every column until the first egress row whose ingress row was written entirely after the
-release. The hold-off counts three core row boundaries of the running timing from its start,
+release. A port whose alignment FIFO locks only in the frame after the timing lock (see
+Alignment FIFO and skew window) sends the idle byte until that frame. The hold-off counts three core row boundaries of the running timing from its start,
 so ingress rows whose writes may have begun before the release leave as the idle byte. After
 ``rst_n`` it ends three row boundaries after the timing first locks.
 
