@@ -5,7 +5,7 @@ SIGNOFF_OUT := build/signoff
 
 .PHONY: help ci test cases model-check unit sram-models sim depths reset-4state access diff-sim idle-case bench eco \
         synth place check-floorplan early signoff views pinmap spare-table base-digest base-compare \
-        check-selftest clean
+        check-selftest clean reset-sync-proof clear-arcs
 
 help:
 	@echo "make ci            what CI runs: bench, coverage and mutants by signoff, own checks (access counts among"
@@ -24,6 +24,8 @@ help:
 	@echo "make base-digest   tool and kit versions and digests of the base layers and instances of the final"
 	@echo "                   layout, printed and written to build/base_digest.txt"
 	@echo "make base-compare  the same, compared with an earlier record (RECORD=path), failing on any difference"
+	@echo "make reset-sync-proof  the formal proof behind the false path through the reset synchronizers' outputs"
+	@echo "make clear-arcs    paths through asynchronous clears with OpenSTA's clear arcs timed, on the final layout"
 	@echo "make eco           a metal-only change on a finished layout (ECO_NAME=folder under eco/; build/flow/results/.../eco)"
 
 # REFERENCE MODEL AND CASES
@@ -63,6 +65,10 @@ diff-sim:
 idle-case:
 	scripts/idle_case.sh
 
+# The property behind the false path through the reset synchronizers' falling outputs
+reset-sync-proof:
+	scripts/reset_sync_proof.sh
+
 # SIGNOFF, FUNCTION
 # Each partial run gets its own folder, since a run empties the folder it writes.
 bench:
@@ -83,15 +89,20 @@ early: place
 	  --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-ci test: bench unit model-check sram-models reset-4state access idle-case place check-floorplan early
+ci test: bench unit model-check sram-models reset-4state reset-sync-proof access idle-case place check-floorplan early
 
 signoff:
 	$(MAKE) -f flow/flow.mk finish final-gds NUM_CORES=$(JOBS)
-	JOBS=$(JOBS) SIGNOFF_RECORD=$(SIGNOFF_RECORD) scripts/signoff_all.sh
+	JOBS=$(JOBS) SIGNOFF_RECORD='$(SIGNOFF_RECORD)' scripts/signoff_all.sh
 
 # A metal-only change on a finished base.
 eco: eco-src
 	$(MAKE) -f flow/flow.mk metal-eco NUM_CORES=$(JOBS)
+
+# Paths through asynchronous clears and presets with OpenSTA's clear arcs timed, on the sign-off
+# run's layout (sign-off times none of them). A report of the layout, not part of make signoff.
+clear-arcs:
+	scripts/clear_arcs.sh build/signoff/colesberg
 
 # HAND-OFF
 FINAL = build/flow/results/ihp-sg13g2/colesberg/base

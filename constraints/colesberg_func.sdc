@@ -89,6 +89,24 @@ foreach {launch capture} {lclk cclk cclk lclk spi_sclk cclk cclk spi_sclk lclk s
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# spi_cs_n also enters a two-flop synchronizer in cclk. Its input delay is
-# against spi_sclk, so that path is a spi_sclk to cclk crossing and takes the
-# bound above.
+# ASYNCHRONOUS CLEARS
+# Sign-off, like OpenSTA by default, times no path through a flop's clear-to-output arc. An
+# analysis that does (sta_preset_clear_arcs_enabled) needs the exceptions below, and with them
+# scripts/clear_arcs.sh reports every path through a clear in this mode.
+# rst_n falling asserts every reset asynchronously and the board holds it low for at least 16 LCLK
+# cycles, so nothing that it reaches through a clear needs a bound. Its rise, the release, keeps
+# its recovery and removal checks at every clear pin and the bound above.
+set_false_path -fall_from [get_ports rst_n]
+# spi_cs_n clears the SPI transfer flag, a single level into a two-flop CCLK synchronizer, whose
+# delay bounds nothing that the design relies on, so its clear-to-output arc is disabled and the
+# pin's 40 ns input delay against spi_sclk does not enter the crossing bound.
+set_disable_timing -from RESET_B -to Q [get_cells -of_objects [get_pins {u_core.spi_clocked*/RESET_B}]]
+# spi_cs_n high also clears the SPI shift logic and the MISO register. It rises only after the
+# last spi_sclk edge of a transfer, no spi_sclk edge comes before it has fallen again (200 ns
+# later at least), the MISO driver is off while it is high, and its fall leaves these outputs as
+# they are, so their clear-to-output arcs are disabled.
+set_disable_timing -from RESET_B -to Q [get_cells -of_objects [get_pins {spi_miso_core*/RESET_B u_core.u_spi_slave.bit_count*/RESET_B u_core.u_spi_slave.byte_index*/RESET_B u_core.u_spi_slave.shift_in*/RESET_B u_core.u_spi_slave.transfer_valid*/RESET_B u_core.u_spi_slave.command_*/RESET_B u_core.u_spi_slave.address*/RESET_B u_core.u_spi_slave.transmit_data*/RESET_B}]]
+# In functional mode each reset synchronizer's second flop falls only through its clear by rst_n,
+# never at a clock edge (proved by scripts/reset_sync_proof.sh), so no falling edge leaves it
+# through the clock-to-output arc.
+set_false_path -fall_through [get_pins {u_core.u_reset_ctrl.u_cclk_reset_sync.held*/Q u_core.u_reset_ctrl.u_lclk_reset_sync.held*/Q}]

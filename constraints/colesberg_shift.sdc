@@ -90,6 +90,15 @@ foreach {launch capture} {lclk cclk cclk lclk spi_sclk cclk cclk spi_sclk} {
   set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# spi_cs_n also enters a two-flop synchronizer in cclk. Its input delay is
-# against spi_sclk, so that path is a spi_sclk to cclk crossing and takes the
-# bound above.
+# With test_mode high every clear comes from rst_n, so spi_cs_n clears nothing
+# and reaches no CCLK flop.
+
+# ASYNCHRONOUS CLEARS
+# Sign-off, like OpenSTA by default, times no path through a flop's clear-to-output arc. An
+# analysis that does (sta_preset_clear_arcs_enabled) needs the exception below, and with it
+# scripts/clear_arcs.sh reports every path through a clear in this mode.
+# With test_mode high rst_n clears every flop directly. Its fall asserts every reset
+# asynchronously and the tester holds it high through shift and capture, so nothing that it
+# reaches through a clear needs a bound. Its rise, the release, keeps its recovery and removal
+# checks at every clear pin and the bound above.
+set_false_path -fall_from [get_ports rst_n]

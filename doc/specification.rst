@@ -625,8 +625,10 @@ Seen from the pins, each reset alone does the following.
   edge finds the flag set is ignored to its end, so a transfer that was clocked while ``rst_n``
   was low stays blocked until ``spi_cs_n`` rises. The flag clears within five CCLK edges
   (48 ns) after ``rst_n`` rises, so a transfer whose ``spi_cs_n`` falls at least 50 ns after
-  ``rst_n`` rises is taken. The CCLK domain never samples the ``spi_cs_n`` pin itself, so the
-  pin's 40 ns input delay against ``spi_sclk`` does not enter a crossing. A byte that is not complete when ``spi_cs_n`` rises is
+  ``rst_n`` rises is taken. ``spi_cs_n`` reaches the CCLK domain only through the clear of that
+  register, whose clear-to-output arc the functional constraints disable (a single level into a
+  two-flop synchronizer), so the pin's 40 ns input delay against ``spi_sclk`` does not enter a
+  crossing. A byte that is not complete when ``spi_cs_n`` rises is
   dropped. The handoff registers (request toggle, held command and data) are reset by ``rst_n``
   only, so a byte completed just before ``spi_cs_n`` rises is still delivered.
 
@@ -881,7 +883,12 @@ pipeline banks and register groups.
 Crossings
 ---------
 
-Every crossing is bounded by a maximum delay of 9.6 ns, with hold cut.
+Every crossing is bounded by a maximum delay of 9.6 ns, with hold cut. Sign-off times no path
+through a flop's clear-to-output arc. For an analysis that does, the constraints cut the fall of
+``rst_n`` (the assertion of every reset; its release keeps its recovery and removal checks), the
+fall of each reset synchronizer's output flop, which never falls at a clock edge in functional
+mode, and the clear-to-output arcs of the SPI registers that ``spi_cs_n`` clears, the transfer
+flag into its CCLK synchronizer among them.
 
 =========================================  ===================  =====================================
 Crossing                                   Direction            Method

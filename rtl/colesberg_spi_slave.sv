@@ -78,8 +78,9 @@ module colesberg_spi_slave (
 
   // TRANSFER CLOCKED
   // rst_n leaves this flop alone, so the block flag can tell that a transfer was clocked before rst_n
-  // rose. Only a high spi_cs_n clears it, and its clear-to-output arc is disabled in the SDC. As with the
-  // shift logic, a simulation clears it only once clocked_rst_n has fallen.
+  // rose. Only a high spi_cs_n clears it. Its output enters a two-flop CCLK synchronizer, and the
+  // functional SDC disables its clear-to-output arc, so spi_cs_n takes no crossing bound through it. As
+  // with the shift logic, a simulation clears it only once clocked_rst_n has fallen.
   assign clocked_rst_n = test_mode ? rst_n : ~spi_cs_n;
 
   always_ff @(posedge spi_sclk or negedge clocked_rst_n) begin

@@ -74,6 +74,7 @@ step signoff signoff run signoff/colesberg.toml -j "$jobs" ${SIGNOFF_RECORD:-}
 signoff_verdict colesberg signoff
 step scan_shift scripts/scan_shift.sh "$results/6_final.v"
 step reset_4state scripts/reset_4state.sh
+step reset_sync_proof scripts/reset_sync_proof.sh
 step lclk_tree env LCLK_TREE_ODB="$results/6_final.odb" \
   LCLK_TREE_SPEF="$signoff_out/parasitics/CORNER.spef" \
   openroad -no_init -no_splash -exit scripts/lclk_tree.tcl

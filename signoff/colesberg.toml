@@ -137,7 +137,7 @@ reason = "the held response: CCLK writes it within about 20 CCLK cycles of a req
 scheme = "other"
 from = ["u_core.spi_block"]
 to = ["u_core.u_spi_slave.transfer_valid"]
-reason = "the block flag changes only while spi_cs_n is high or rst_n holds the SPI logic in reset, so it is stable at the first spi_sclk edge of a transfer, where it is sampled"
+reason = "the block flag is sampled without a synchronizer at the first spi_sclk edge of a transfer. It can change at that edge only when spi_cs_n falls before rst_n rises, or less than 50 ns after, and no spi_sclk edge has come yet: the flag then clears 3 to 5 CCLK edges after the release while the shift logic is out of reset. Such a transfer is free to be taken or ignored (interface, section Transfers), and transfer_valid is first used at the command decode eight spi_sclk edges later, long after a metastable sample has resolved"
 
 # FAULTS
 # A corrected connection-memory word that never sets CM_CE must fail the bench.

@@ -55,7 +55,7 @@ unchanged() {
 # Bad inputs that come from the design are derived from BUILD, which is only
 # read, into the work folder.
 for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models pinmap spare_table spare_sinks \
-  base_digest access_counts power_groups diff_sim idle_case eco_check; do
+  base_digest access_counts power_groups diff_sim idle_case eco_check reset_sync_proof clear_arcs; do
   rm -rf "${work:?}/$check"
   mkdir -p "$work/$check"
 done
@@ -300,6 +300,24 @@ expect diff_sim scan_mux_functional '^DIFFSIM FAIL' '^FAIL +test=powerup .*pin d
   env DIFFSIM_RTL="$dir/rtl" DIFFSIM_BUILD="$dir/build" DIFFSIM_RUNS=powerup scripts/diff_sim.sh
 
 # IDLE CASE
+# A reset synchronizer whose first flop takes the inverse of the second, so the second falls at a
+# clock edge.
+mkdir -p "$work/reset_sync_proof/rtl"
+cp rtl/colesberg_reset_sync.sv "$work/reset_sync_proof/rtl/"
+derive reset_sync_proof patch -p1 --fuzz=0 -d "$work/reset_sync_proof/rtl" -i "$PWD/tests/cases/formal/meta_toggles.patch"
+expect reset_sync_proof meta_toggles '^RESET_SYNC_PROOF FAIL' 'Assert failed' \
+  env PROOF_WORK="$work/reset_sync_proof/work" scripts/reset_sync_proof.sh "$work/reset_sync_proof/rtl"
+
+# The constraints without their exceptions for paths through clears: the spi_cs_n clear of the
+# SPI transfer flag then misses the crossing bound into its CCLK synchronizer.
+mkdir -p "$work/clear_arcs/constraints"
+for mode in func shift capture; do
+  derive clear_arcs sh -c "sed '/^# ASYNCHRONOUS CLEARS/,\$d' constraints/colesberg_$mode.sdc > '$work/clear_arcs/constraints/colesberg_$mode.sdc'"
+  unchanged clear_arcs "constraints/colesberg_$mode.sdc" "$work/clear_arcs/constraints/colesberg_$mode.sdc"
+done
+expect clear_arcs no_clear_exceptions '^CLEAR_ARCS FAIL' '^MISS func slow_1p08V_125C max .*via .*spi_clocked' \
+  scripts/clear_arcs.sh "$signoff_out" "$work/clear_arcs/constraints"
+
 # Release 1.3 taking the new idle byte a cycle late, leaving lane 2 unwritten, and writing unassigned
 # slots byte by byte as 1.2 does, which hides the case the test must show.
 for case in idle_late lane_2_unwritten byte_by_byte; do
