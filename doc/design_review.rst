@@ -300,7 +300,7 @@ that it moved.
        registered valid-and-active bit, ahead of edge 3. The read address registers are not
        gated.
      - placed and signed-off timing of the edge 2 and edge 3 paths, and the access counts
-       (``scripts/access_counts.sh`` with ``scripts/access_model.py``); the release 1.3 run
+       (``scripts/access_counts.sh`` with ``scripts/access_model.py``); the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - 25
      - The differential simulation would have compared 1.3 with 1.1. At the 1.2 release commit
        ``rtl/`` is the 1.1 source held by the lock, and the 1.2 function exists only as the RTL
@@ -311,7 +311,7 @@ that it moved.
        both taken from git.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
        the 1.2 RTL patch from the same commit); the IDLE case test (``scripts/idle_case.sh``),
-       which shows the case and no other difference; the release 1.3 run
+       which shows the case and no other difference; the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - 26
      - The power arithmetic did not carry the goals. The per-access energies give 1014 nJ per
        full-load row for 1.2, which over the workload's 38.5 rows (about 9.5 with the map off)
@@ -325,7 +325,7 @@ that it moved.
        sized. The single write of a slot that a port does not take is planned from the start,
        and the register gating is counted against registers and logic only.
      - the power groups (``scripts/power_groups.py``) of 1.2 and 1.3 on the same workload, and
-       the access counts (``scripts/access_counts.sh``); the release 1.3 run
+       the access counts (``scripts/access_counts.sh``); the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - 27
      - The lock still held the 1.1 ``rtl/`` and ``tb/``, so the first 1.3 commit that folds the
        1.2 change into the sources would fail the lock check.
@@ -333,7 +333,7 @@ that it moved.
      - The lock is issued again before 1.3 work starts, with ``tb/`` equal to the 1.1 bench with
        the 1.2 bench patch applied, ``tb/pending`` holding the one row ``*``, ``rtl/`` no longer
        locked, and the metal-only configuration's limits withdrawn with it.
-     - the lock check in CI and in the release 1.3 run
+     - the lock check in CI and in the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - 28
      - The single write of an untaken egress slot, as first planned (a flag in lane 3 and the
        idle byte put in at the egress read), changed what the egress banks hold, so a comparison
@@ -345,7 +345,7 @@ that it moved.
        one difference that the differential simulation may list.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
        the 1.2 RTL patch from the same commit); the IDLE case test (``scripts/idle_case.sh``),
-       which shows the case and no other difference; the release 1.3 run
+       which shows the case and no other difference; the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - 29
      - The workload window of the power goal spends about a quarter of its rows with the map
        disabled, a state that a line card sees only after power-up, and so rewards the word-wide
@@ -353,7 +353,7 @@ that it moved.
      - minor
      - The goal stays on the 1.2 window so that the two releases compare, and the release record
        gives the split between map-off and full-load rows.
-     - the release record's split of map-off and full-load rows; the release 1.3 run
+     - the release record's split of map-off and full-load rows; the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - 30
      - REV stays 0x02, so software cannot tell 1.2 from 1.3.
      - minor
@@ -362,7 +362,7 @@ that it moved.
        the two releases identical at the pins, apart from the IDLE case of row 28.
      - the differential simulation (``scripts/diff_sim.sh``, reference ``rtl/`` of acd48fe with
        the 1.2 RTL patch from the same commit); the IDLE case test (``scripts/idle_case.sh``),
-       which shows the case and no other difference; the release 1.3 run
+       which shows the case and no other difference; the release 1.3 run (``2026-12-26_signoff_release_1_3``)
    * - G
      - Release 1.2's power report: each ingress bank is written once per payload byte with a
        one-lane mask, 1008 writes per bank and row, about 3.1 mW per bank by energy per access

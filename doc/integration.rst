@@ -15,9 +15,8 @@ These notes describe release 1.3, a full-layer respin with the pads, register ma
 and pin behaviour of release 1.2 and fewer SRAM accesses. Release 1.2 is a metal-only revision
 of release 1.1 that adds the CM_CE interrupt. Release 1.1 has the RTL of release 1.0 and adds
 spare cells, decap and the capture mode. Measured figures come from run
-``2026-12-25_signoff_record_1_3``, a full ``make signoff`` of the release 1.3 layout with the
-lock compared, which passed sign-off. The release run of 1.3 from a clean checkout is still to
-come.
+``2026-12-26_signoff_release_1_3``, the release run of 1.3, which passed sign-off under the
+release bars on a layout built from an empty build folder.
 
 Supplies
 ========
@@ -48,10 +47,10 @@ not a frequency offset. The constraints reserve 3% of each period for setup and 
 as clock uncertainty, and the board's jitter must fit in it. All three input clocks are treated
 as asynchronous to each other.
 
-The LCLK tree reaches every ``lclk`` register at most 3.030 ns after the pad at the slow
-corner, with 0.361 ns of skew (0.175 ns at the fast corner), against the specification's
+The LCLK tree reaches every ``lclk`` register at most 3.146 ns after the pad at the slow
+corner, with 0.543 ns of skew (0.277 ns at the fast corner), against the specification's
 3.5 ns and 0.6 ns, as measured by ``scripts/lclk_tree.tcl`` on sign-off's extraction in run
-``2026-12-25_signoff_record_1_3``.
+``2026-12-26_signoff_release_1_3``.
 
 Power-up and reset
 ==================
@@ -95,25 +94,25 @@ Alignment FIFO and skew window).
 
 The margins below were measured in functional mode at every corner, on sign-off's layout and
 extraction with 5% OCV, one corner to a session (``scripts/port_margins.sh`` on run
-``2026-12-25_signoff_record_1_3``). The worst corner is given.
+``2026-12-26_signoff_release_1_3``). The worst corner is given.
 
 ==========================  ===========================  =========  =====================
 Path                        Requirement                  Margin     Corner, pin
 ==========================  ===========================  =========  =====================
-Ingress setup               valid 5.8 ns after ``lclk``  +2.895 ns  slow, ``ing_data[13]``
-Ingress hold                held 1.0 ns after ``lclk``   +0.266 ns  slow, ``ing_data[17]``
-Egress setup                5.1 ns before ``egr_clk``    +1.332 ns  slow, ``egr_data[19]``
-Egress hold                 1.0 ns after ``egr_clk``     +0.151 ns  fast, ``egr_data[12]``
-``egr_fp`` setup and hold   as the egress data           +1.772 ns  slow (hold +0.376 ns,
+Ingress setup               valid 5.8 ns after ``lclk``  +2.862 ns  slow, ``ing_data[15]``
+Ingress hold                held 1.0 ns after ``lclk``   +0.225 ns  slow, ``ing_data[16]``
+Egress setup                5.1 ns before ``egr_clk``    +1.039 ns  slow, ``egr_data[16]``
+Egress hold                 1.0 ns after ``egr_clk``     +0.089 ns  fast, ``egr_data[4]``
+``egr_fp`` setup and hold   as the egress data           +2.010 ns  slow (hold +0.232 ns,
                                                                     fast)
-``spi_mosi`` setup          valid 40 ns after the        +3.477 ns  slow
+``spi_mosi`` setup          valid 40 ns after the        +3.720 ns  slow
                             falling edge
-``spi_cs_n`` to the shift   valid 40 ns after the        +4.063 ns  slow
+``spi_cs_n`` to the shift   valid 40 ns after the        +3.808 ns  slow
 logic                       falling edge
-``spi_cs_n`` hold           held 0 ns                    +0.695 ns  fast
-``spi_miso`` setup          40 ns before the rising      +0.653 ns  slow, 8 pF
+``spi_cs_n`` hold           held 0 ns                    +0.801 ns  fast
+``spi_miso`` setup          40 ns before the rising      +0.581 ns  slow, 8 pF
                             edge at the master
-``irq_n``                   9.6 ns from its register     +1.234 ns  slow, 8 pF
+``irq_n``                   9.6 ns from its register     +1.118 ns  slow, 8 pF
 ==========================  ===========================  =========  =====================
 
 The hold margins of both buses are small, and the card must not eat them. On the egress side
@@ -178,7 +177,7 @@ Chains    Clock         Scan inputs                    Scan outputs             
 15        ``spi_sclk``  ``ing_data[15]``               ``egr_data[15]``               71
 ========  ============  =============================  =============================  ========
 
-The chain lengths are those of the release 1.3 layout (run ``2026-12-25_signoff_record_1_3``,
+The chain lengths are those of the release 1.3 layout (run ``2026-12-26_signoff_release_1_3``,
 in which ``scripts/scan_shift.sh`` flushed a pattern through every chain of the routed netlist).
 IRQ_STATUS and IRQ_EN bit 5 are scan flops in 1.3. The MISO register, clocked on the falling
 edge, is in no chain. A full load takes 569 shifts (22.8 us).
@@ -186,8 +185,8 @@ The flow writes the order of each chain to ``3_scan_chains.txt`` among its repor
 
 The tester drives the scan inputs at most 10 ns after the rising edge of the chain's clock and
 samples the scan outputs with 10 ns of setup, as the shift constraints assume. In shift mode
-the setup margin is +1.059 ns (``rst_n`` recovery at the slow corner) and the hold margin
-+0.047 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
+the setup margin is +0.963 ns (``rst_n`` recovery at the slow corner) and the hold margin
++0.022 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
 
 Capture is a timed mode of its own: ``test_mode`` high, ``scan_en`` low and every clock at
 40 ns. The tester changes its inputs between 1 ns and 10 ns after a clock edge and samples the
@@ -197,9 +196,9 @@ outputs 10 ns before the next edge. Every bus input is timed against ``lclk``, s
 pulse one clock domain per capture, never both sides of a crossing, and hold ``rst_n`` high
 through a capture, because ``rst_n`` then drives every asynchronous reset directly.
 
-In run ``2026-12-25_signoff_record_1_3`` capture met setup by +1.059 ns and hold by +0.047 ns at
+In run ``2026-12-26_signoff_release_1_3`` capture met setup by +0.963 ns and hold by +0.022 ns at
 every corner. Its port margins (``scripts/port_margins.sh`` with the capture constraints) are
-at least +0.266 ns of ingress hold at the slow corner and +1.662 ns of SPI input hold at the
+at least +0.225 ns of ingress hold at the slow corner and +1.566 ns of SPI input hold at the
 fast corner.
 
 No test patterns are delivered, since no ATPG tool is available. In capture the open clock
@@ -210,7 +209,7 @@ Power
 
 On the bench's workload (full load on all four ports with multicast and a page swap), the chip
 draws an estimated 145.7 mW at the typical corner: 77.1 mW in the pads, 18.6 mW in the SRAMs
-and 26.4 mW in the clock trees (run ``2026-12-25_signoff_record_1_3``; release 1.2 drew
+and 26.2 mW in the clock trees (run ``2026-12-26_signoff_release_1_3``; release 1.2 drew
 174.1 mW). The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM share rests on the kit's SRAM Liberty at the typical corner and on sign-off's
 treatment of the SRAM enable conditions, which charges a port enabled a fraction d of the cycles
@@ -218,12 +217,12 @@ d squared of its access energy. Counted by access, the SRAMs draw about 40 mW.
 
 Decap fills the free row space ahead of detailed routing, apart from a few sites in each gap
 and the SRAM pin channels, which are kept for hold buffers and antenna diodes. The
-layout of run ``2026-12-25_signoff_record_1_3`` holds 108,685 decap cells (106,253
-``sg13g2_decap_8`` and 2,432 ``sg13g2_decap_4``), about 3.8 nF between VDD and VSS at the typical corner, from an ngspice
+layout of run ``2026-12-26_signoff_release_1_3`` holds 109,017 decap cells (106,721
+``sg13g2_decap_8`` and 2,296 ``sg13g2_decap_4``), about 3.8 nF between VDD and VSS at the typical corner, from an ngspice
 run of the kit's cell netlists (``scripts/decap_cap.sh``). A metal-only change must remove
 neither decap nor fill.
 
-The static drop on the same workload is 0.320% (3.84 mV) on VDD and 0.259% (3.11 mV) on VSS,
+The static drop on the same workload is 0.315% (3.78 mV) on VDD and 0.266% (3.19 mV) on VSS,
 against the specification's 3%. The analysis takes ideal supplies at the four VDD and
 four VSS pads and leaves out the pads' own current, and IOVDD and IOVSS are not analysed.
 
@@ -254,7 +253,7 @@ File                                   Contents
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
 pad-to-package map is generated from the same database by ``scripts/pinmap.py``. The views and
-the map of release 1.3 were built from the database of run ``2026-12-25_signoff_record_1_3``,
+the map of release 1.3 were built from the database of run ``2026-12-26_signoff_release_1_3``,
 and the views check read all 12 files back. The map equals that of release 1.2. Each Liberty
 model is written in a session that loads only its own corner.
 
@@ -270,7 +269,7 @@ centre is that of the box around its cells, in micrometres from the lower left c
 die.
 
 The table is generated by ``scripts/spare_table.tcl`` from the final database of run
-``2026-12-25_signoff_record_1_3``. The script stops with an error if a cluster is incomplete, a
+``2026-12-26_signoff_release_1_3``. The script stops with an error if a cluster is incomplete, a
 tie cell is missing or a flop's clock does not lead through buffers, inverters and delay cells
 to a clock pad.
 
@@ -357,15 +356,23 @@ In all, 70 clusters hold 700 gates, 140 flops and 980 tie cells, with a cell are
 What is signed off
 ==================
 
-Release 1.3 is not signed off yet. Run ``2026-12-25_signoff_record_1_3`` read SIGNOFF PASS on
-its final layout with the lock compared, and the project's own checks passed in the same run:
-scan shift, four-state reset, LCLK tree, targets, power by group, views, pin map, spare table,
-base digest, the stricter antenna probe, the SRAM access counts against their model, the
+Release 1.3 is signed off. Run ``2026-12-26_signoff_release_1_3`` built the chip from an empty
+build folder and read SIGNOFF PASS under the release bars, with the lock and the recorded
+figures compared, and the project's own checks passed in the same run: scan shift, four-state
+reset, the reset synchronizer proof, LCLK tree, targets, power by group, views, pin map, spare
+table, base digest, the stricter antenna probe, the SRAM access counts against their model, the
 differential simulation against release 1.2 on every bench run and the IDLE case test. Setup is
-met by +0.219 ns in functional mode and +1.059 ns in shift and capture, and hold by at least
-+0.047 ns. The power goals (at most 164 mW in all and 40 mW in the SRAMs) were met in a partial
-run on the same layout. The release run from a clean checkout with the release bars is still to
-come.
+met by +0.273 ns in functional mode and +0.963 ns in shift and capture, and hold by at least
++0.022 ns. Power is 145.7 mW against the goal of 164 mW, and the SRAMs 18.6 mW against 40 mW.
+
+Sign-off times no path through a flop's clear-to-output arc. The constraints carry an exception
+with its reason for every such path that the design does not rely on (the fall of ``rst_n`` in
+every mode; the clear arcs of the SPI registers that ``spi_cs_n`` clears and the fall through
+each reset synchronizer's output flop in functional mode). Timed with clear arcs
+(``make clear-arcs``) on the release layout, one path still misses: the soft line reset
+register reaches the ``egr_fp`` pin through the clear of the ``egr_fp`` register 1.094 ns after
+the egress budget at the slow corner, so a LINE_RST written in the cycle in which ``egr_fp`` is
+high may cut that pulse short.
 
 Release 1.2 is signed off. Run ``2026-12-25_signoff_release_1_2`` rebuilt release 1.1 from a
 clean checkout, signed it off again, built the metal-only change on its database and signed
@@ -388,9 +395,10 @@ passed in the same run. Setup is met in all three modes at every corner (+0.505 
 functional mode, +0.548 ns in shift and capture), and hold by at least +0.032 ns. Release 1.0
 (commit 76523a9, run ``2026-12-24_signoff_release_1_0``) was signed off before that.
 
-A stricter copy of the kit's antenna deck, which credits no driver's diffusion, marks two gates
-inside SRAM ``eb1`` on the release 1.3 layout at a ratio of 210.9 against 200 (two nets at 208.4
-and 208.5 on the release 1.1 and 1.2 layouts). Sign-off's antenna check reads the SRAMs' gate areas from their LEFs but
+A stricter copy of the kit's antenna deck, which credits no driver's diffusion, marks 10 gates at
+5 places on the release 1.3 layout, at ratios of 200.3 to 217.9 against 200: inside SRAMs ``eb0``,
+``eb1`` and ``eb2`` and at the inputs of a buffer and a hold delay cell (two nets at 208.4 and
+208.5 on the release 1.1 and 1.2 layouts). Sign-off's antenna check reads the SRAMs' gate areas from their LEFs but
 credits the driver's diffusion, so it passes these nets, and they were not repaired. The
 sign-off tool's notes for this kit let such a count stand up to 220.
 

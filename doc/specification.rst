@@ -753,7 +753,7 @@ Margins
 -------
 
 The margins below are the smallest slacks of each port group in functional mode, on sign-off's
-layout and extraction of run ``2026-12-25_signoff_record_1_3`` (``scripts/port_margins.sh``,
+layout and extraction of run ``2026-12-26_signoff_release_1_3`` (``scripts/port_margins.sh``,
 one corner to a session, setup at the slow corner, hold at the corner named). Each port keeps
 that margin, and the rest of its budget goes to the pads, the clock insertion, the wire to the
 register and, on the egress and ingress buses, the delay cells added for hold.
@@ -761,16 +761,16 @@ register and, on the egress and ingress buses, the delay cells added for hold.
 ===========================  ===========  ==============  =========================================
 Port group                   Setup        Hold            Where the rest of the budget goes
 ===========================  ===========  ==============  =========================================
-Ingress bus (``ing_data``)   +2.895 ns    +0.266 ns slow  input pad, hold delay cells, LCLK insertion
-Egress bus (``egr_data``)    +1.332 ns    +0.151 ns fast  data delay cells for hold, output pad into
+Ingress bus (``ing_data``)   +2.862 ns    +0.225 ns slow  input pad, hold delay cells, LCLK insertion
+Egress bus (``egr_data``)    +1.039 ns    +0.089 ns fast  data delay cells for hold, output pad into
                                                           10 pF against ``egr_clk``'s pad
-``egr_fp``                   +1.772 ns    +0.376 ns fast  as the egress bus
-``spi_miso`` (8 pF)          +0.653 ns    not binding     ``spi_sclk`` pad and tree, falling-edge
+``egr_fp``                   +2.010 ns    +0.232 ns fast  as the egress bus
+``spi_miso`` (8 pF)          +0.581 ns    not binding     ``spi_sclk`` pad and tree, falling-edge
                                                           launch, output pad into 8 pF
-``irq_n`` (8 pF)             +1.234 ns    none            CCLK insertion, output pad into 8 pF
+``irq_n`` (8 pF)             +1.118 ns    none            CCLK insertion, output pad into 8 pF
                                                           (``set_max_delay`` 9.6 ns)
-``spi_mosi``                 +3.477 ns    not binding     input pad and the ``spi_sclk`` tree
-``spi_cs_n``                 +4.063 ns    +0.695 ns fast  input pad, reset distribution of the SPI
+``spi_mosi``                 +3.720 ns    not binding     input pad and the ``spi_sclk`` tree
+``spi_cs_n``                 +3.808 ns    +0.801 ns fast  input pad, reset distribution of the SPI
                                                           slave
 ===========================  ===========  ==============  =========================================
 

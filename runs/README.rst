@@ -257,3 +257,36 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed (3 of 3), LVS 28 of 28
      - 702,305 um2 of cells, 52.63% routed, 70 spare clusters
+   * - ``2026-12-26_signoff_release_1_3`` (first attempt)
+     - 8f8c275
+     - flow from an empty build folder to the sealed and filled GDS with the clear-arc
+       exceptions in the constraints, then ``SIGNOFF ERROR``: sign-off refuses ``--release``
+       with ``--record``; record in ``2026-12-26_signoff_release_1_3.rst``
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - not run
+     - flow to GDS in 2 h 08 min
+   * - ``2026-12-26_signoff_record_1_3b``
+     - 8f8c275
+     - ``signoff run --record`` on that layout: SIGNOFF PASS, 30 passed; ``runs/signoff.csv``
+       renewed (35 exceptions); clear arcs timed: 1 endpoint misses, 2,162 / 1,186 / 1,186 with
+       the constraints of 1.2
+     - +0.273
+     - 0
+     - +0.022 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 703,913 um2 of cells, 52.66% routed, 70 spare clusters
+   * - ``2026-12-26_signoff_release_1_3``
+     - 3d3d3f1
+     - the release run on the same layout: SIGNOFF PASS, 31 passed, every recorded figure
+       compared and equal; every own check passed; record in
+       ``2026-12-26_signoff_release_1_3.rst``
+     - +0.273
+     - 0
+     - +0.022 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 703,913 um2 of cells, 52.66% routed, 70 spare clusters

@@ -10,26 +10,27 @@ release 1.3 (fill and decap aside).
 
 ![Routed chip](runs/layout.png)
 
-**Status.** Release 1.2 (commit acd48fe, run `2026-12-25_signoff_release_1_2`) is **signed off**
-and is the current product. main holds release 1.3, a full-layer respin with the function and
-register map of 1.2 that takes out the SRAM accesses that no output needs. **1.3 is not signed
-off yet: its release run has not been made.** Its final layout passed a full signoff run with
-`--record`, `2026-12-25_signoff_record_1_3` at commit 0f0e4f0 (`SIGNOFF PASS`, lock compared,
-every own check passing), which renewed `runs/signoff.csv`. Power is 145.72 mW against the goal
-of 164 and the SRAMs 18.63 mW against 40, both judged by sign-off in a partial run on that
-layout after the goals were added to the configuration. The differential simulation finds no
-differing pin in any cycle of the 11 bench runs against 1.2, and the IDLE case test shows the
-one difference that the interface allows and no other. Open: the release run from a clean
-checkout with `--release`, its record and the 1.3 base digest. No test patterns are
-delivered, since no ATPG tool is on the machine.
+**Status.** Release 1.3 (run `2026-12-26_signoff_release_1_3`, commit 3d3d3f1) is **signed
+off** and is the current product: a full-layer respin with the function and register map of 1.2
+that takes out the SRAM accesses that no output needs. The release run read `SIGNOFF PASS` under
+the release bars, with the lock and the recorded figures compared and every own check passing,
+on a layout built from an empty `build/` (`runs/2026-12-26_signoff_release_1_3.rst`). Power is
+145.70 mW against the goal of 164 and the SRAMs 18.63 mW against 40. The differential simulation
+finds no differing pin in any cycle of the 11 bench runs against 1.2, and the IDLE case test
+shows the one difference that the interface allows and no other. The constraints now carry an
+exception with its reason for every path through an asynchronous clear that the design does not
+rely on. Timed with clear arcs, which sign-off does not time, one functional path still misses
+(the soft line reset clearing the `egr_fp` register, -1.094 ns at the slow corner; see Release 1.3).
+Release 1.2 (commit acd48fe) stays signed off. No test patterns are delivered, since no ATPG tool
+is on the machine.
 
 ## Targets and measured results
 
-Figures are those of run `2026-12-25_signoff_record_1_3` (`runs/2026-12-25_signoff_record_1_3.rst`)
-at commit 0f0e4f0, a full signoff run of the final 1.3 layout with the lock compared, not yet
-the release run. The power goals were judged in a partial run (`--only power,goals`) on the same
-layout. SRAM timing rests on the kit's Liberty at each corner. Power is at the typical corner
-only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estimate.
+Figures are those of the release run `2026-12-26_signoff_release_1_3`
+(`runs/2026-12-26_signoff_release_1_3.rst`) at commit 3d3d3f1, on the layout that the flow built
+from an empty `build/` at commit 8f8c275 (the two commits differ only in `runs/signoff.csv`).
+SRAM timing rests on the kit's Liberty at each corner. Power is at the typical corner only, and
+its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estimate.
 
 | Target | Specification or goal | Measured | State |
 |---|---|---|---|
@@ -37,23 +38,31 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles (bench, ALIGN_DEPTH 64) | met |
 | Function of 1.2 | every output pin equal to 1.2 in every cycle after reset, apart from the IDLE case | 0 differing cycles in 11 bench runs (`scripts/diff_sim.sh`); 85 cycles of the IDLE case and no other in `scripts/idle_case.sh` | met |
-| Power, workload, typical | goal at most 164 mW | 145.72 mW (pads 77.15, SRAMs 18.63, clock 26.35) | met (estimate) |
+| Power, workload, typical | goal at most 164 mW | 145.70 mW (pads 77.14, SRAMs 18.63, clock 26.22) | met (estimate) |
 | SRAM power, workload, typical | goal at most 40 mW | 18.63 mW by sign-off; about 40.1 mW by Liberty energy per counted access | met by sign-off's figure |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.219 ns worst (ECM word to `eb0`'s read enable) | met |
-| Hold | every corner, every mode | +0.047 ns fast, +0.091 ns typical, +0.141 ns slow | met |
-| Scan shift and capture | 40 ns | setup +1.059 ns, hold +0.047 ns | met |
-| Clock-pin slew | at most 150 ps at typical | 113.2 ps worst | met |
-| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.832 ns cclk (shift, capture) worst | met |
-| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.030 ns and 0.361 ns at slow (`scripts/lclk_tree.tcl`) | met |
-| Core utilization | 52% (project band 52 +/- 1%) | 52.63% routed | met |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.273 ns worst (ECM word to `eb0`'s read enable) | met |
+| Hold | every corner, every mode | +0.022 ns fast (`icm0` address into the SRAM), +0.086 ns typical, +0.157 ns slow | met |
+| Scan shift and capture | 40 ns | setup +0.963 ns (`rst_n` recovery), hold +0.022 ns | met |
+| Clock-pin slew | at most 150 ps at typical | 120.9 ps worst | met |
+| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.221 ns lclk (func); 0.998 ns cclk (shift, capture) worst | met |
+| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.146 ns and 0.543 ns at slow (`scripts/lclk_tree.tcl`) | met |
+| Core utilization | 52% (project band 52 +/- 1%) | 52.66% routed | met |
 | Spare cells | about 70 clusters as in 1.1 | 70 clusters | met |
-| Static IR drop | 3% per rail | VDD 0.320% | met |
+| Static IR drop | 3% per rail | VDD 0.315%, VSS 0.266% | met |
 | Scan | 16 chains on the same pads | 16 chains, every chain flushed on the routed netlist | met |
 | DRC / LVS / antennas | clean | DRC passed (3 of 3 items), LVS 28 of 28, no antenna violation | met |
 | Die | fixed outline | 2584.8 x 3900 um, core 1804.8 x 3118.5 um, pins and macros as 1.2 | met |
+| Paths through asynchronous clears | every crossing bounded or excepted with a reason | with clear arcs timed (`make clear-arcs`, not a sign-off check): 1 functional endpoint misses, `egr_fp` after a soft line reset, -1.094 ns | open |
 
 ## Release 1.3
 
+- Commit 3d3d3f1, run `2026-12-26_signoff_release_1_3` (`runs/2026-12-26_signoff_release_1_3.rst`):
+  SIGNOFF PASS under the release bars (31 checks passed, the lock, the six goals and the recorded
+  figures among them) and every own check, 46 min on the layout that the flow built from an empty
+  `build/` in a clean clone at 8f8c275 (2 h 08 min to GDS). The figures were recorded by run
+  `2026-12-26_signoff_record_1_3b` on the same layout, since sign-off takes `--release` and
+  `--record` only in runs of their own. Later commits change only documents, run records and the
+  picture.
 - What changes, in the RTL only, with the register map and the behaviour at the pins of 1.2
   (REV stays 0x02, since REV names the register map):
   - Ingress bank writes: each bank's data register collects a word's four bytes, and the word
@@ -70,7 +79,7 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
   - The 1.2 change is now ordinary source: bit 5 of IRQ_STATUS and IRQ_EN are scan flops.
 - Power: sign-off reads 48.6 mW for the 1.2 SRAMs where the Liberty's energy per access and the
   counted accesses give 64.2 mW. The gap is in the command's accounting: OpenSTA takes the
-  SRAM clock pin's `when` conditions with independent pins, and our wrappers tie each port's
+  SRAM clock pin's `when` conditions with independent pins, and the project's wrappers tie each port's
   memory enable to its write or read enable, so a port enabled a fraction d of the time is
   charged d squared. The goals stay on sign-off's figure, which for 1.3 is 18.63 mW; counted
   by energy per access, the 1.3 SRAMs draw about 40.1 mW (`runs/2026-12-25_power_1_2.rst`,
@@ -88,24 +97,40 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
   every predicted byte seen, and it fails on its three bad inputs (`tests/cases/idle/`).
 - Implementation: the 1.2 floorplan, pad ring and macro places, with the flow of 1.1. Flops
   without a reset share their tie-high cells, up to eight pins a cell in a 30 um square, which
-  keeps routed utilization at 52.63%. The ECO stage reorders an egress delay chain that
+  keeps routed utilization at 52.66%. The ECO stage reorders an egress delay chain that
   legalization split around an obstacle, and puts a diode under the pin of a gate that the
   diode rounds leave over its antenna ratio, then fails on any violation left.
+- Constraints: sign-off, like OpenSTA by default, times no path through a flop's clear-to-output
+  arc. For an analysis that does, every mode's SDC cuts the fall of `rst_n` (the assertion; its
+  release keeps its recovery and removal checks and the 9.6 ns bound), and the functional SDC
+  disables the clear-to-output arcs of the SPI registers that `spi_cs_n` clears (the transfer
+  flag into its CCLK synchronizer among them) and cuts the fall through each reset
+  synchronizer's output flop, which `scripts/reset_sync_proof.sh` proves never falls at a clock
+  edge (k-induction with SymbiYosys; seen failing on `tests/cases/formal/meta_toggles.patch`).
+  Timed with clear arcs on the release layout (`make clear-arcs`), the constraints of 1.2 missed
+  at 2,162 functional and 1,186 shift and 1,186 capture endpoints, among them `spi_cs_n` into the
+  transfer flag's synchronizer at -33.790 ns; the new ones miss at one.
 - Sign-off: `signoff/colesberg.toml` holds the two power goals beside the locked limits.
 - Open and listed:
-  - The release run, its record and the 1.3 base digest. `doc/pinmap.rst`,
-    `doc/integration.rst` (spare table, margins, power, decap, drop) and the specification's
-    port margins come from the record run; the pin map equals that of 1.2 apart from its source
-    line.
-  - The stricter antenna probe, outside sign-off, marks two gates inside SRAM `eb1` at 210.9
-    against 200 (208.4 and 208.5 in 1.2); up to 220 may stand on that count.
-  - Ingress hold at the pins fell from +0.368 to +0.266 ns (slow corner) and egress hold from
-    +0.169 to +0.151 ns (fast corner) against 1.2; the card's budget is in `doc/integration.rst`.
+  - Timed with clear arcs, the soft line reset's register (`line_rst_q`) reaches the `egr_fp` pin
+    through the clear of `egr_fp_core` 1.094 ns after the egress budget at the slow corner. A
+    LINE_RST written in the one LCLK cycle of a frame in which `egr_fp` is high may cut that
+    pulse short at the receiving device. No exception covers it; sign-off does not time it.
+  - The stricter antenna probe, outside sign-off, marks 10 gates at 5 places between 200.3 and
+    217.9 against 200: inside SRAMs `eb0`, `eb1` and `eb2` (209.3, 203.6, 217.9) and at the inputs
+    of a buffer and a hold delay cell (200.5, 200.3). Up to 220 may stand on that count.
+  - Hold at the pins against 1.2: ingress +0.225 ns (slow corner; +0.368 in 1.2) and egress
+    +0.089 ns (fast corner; +0.169 in 1.2). The chip's worst hold is +0.022 ns (fast corner,
+    `icm0`'s address into its SRAM). The card's budget is in `doc/integration.rst`.
+  - The LCLK tree's skew at the slow corner is 0.543 ns against the specification's 0.6 ns.
   - No ATPG tool is on the machine, so no test patterns are delivered.
   - Two of 20,982 RTL compare points (`u_core.cm_req_wdata[57]` and `[58]`) rest on random
     cycles, and the netlists are compared with the test inputs at 0 only.
-  - The new antenna guard of the ECO stage was seen to fail on the first attempt's database by
-    running its lines alone; it has no case in `tests/checks/run_bad_inputs.sh`.
+  - The antenna guard of the ECO stage was seen to fail on an earlier database by running its
+    lines alone; it has no case in `tests/checks/run_bad_inputs.sh`.
+- To build it: `make signoff JOBS=8` in a clean clone of commit 3d3d3f1 (with
+  `SIGNOFF_RECORD=--release`); `make base-compare RECORD=runs/2026-12-26_base_digest_release_1_3.txt`
+  there compares the tool versions, base layers and instances with the release.
 
 ## Release 1.2
 
@@ -155,7 +180,7 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
   - Sign-off does not count DRC markers inside the black-boxed pads, and skips the kit's
     optional extra DRC rules on a design over 10,000 cells.
 - `doc/pinmap.rst`, `doc/integration.rst` (spare table, margins) and the specification's
-  margins came from this run until 1.3's record run replaced them.
+  margins came from this run until 1.3's release run replaced them.
 
 ## Release 1.1
 
@@ -204,30 +229,33 @@ only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so i
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command that CI runs: bench, coverage and mutants by `signoff`, unit tests, model check, SRAM model check, four-state reset simulation, SRAM access counts against their model, flow to placement with its checks, `signoff --early` |
+| `make ci` | the test command that CI runs: bench, coverage and mutants by `signoff`, unit tests, model check, SRAM model check, four-state reset simulation, the reset synchronizer proof, SRAM access counts against their model, the IDLE case test, flow to placement with its checks, `signoff --early` |
 | `make access` | SRAM accesses per macro and row on the workload run (`scripts/access_counts.sh`), against the prediction from the map (`scripts/access_model.py`) |
 | `make diff-sim` | every bench run on `rtl/` and on release 1.2 (`rtl/` of acd48fe with its RTL patch, from git) side by side, every output pin compared in every cycle after reset |
 | `make sim` | every bench run with Verilator, with a summary line |
 | `make depths` | the skew and workload runs at ALIGN_DEPTH 24 and 48 |
 | `make place` | synthesis, floorplan, power grid, scan swap and placement in `build/flow` |
-| `make signoff` | the whole flow to GDS, a full `signoff` run, the own checks (scan shift, four-state reset, LCLK tree, targets, power by group), the hand-off views, the pin map, the spare-cell table, the base digest, the stricter antenna probe, the access counts and the differential simulation; a summary in `build/signoff/summary.txt` |
+| `make signoff` | the whole flow to GDS, a full `signoff` run, the own checks (scan shift, four-state reset, reset synchronizer proof, LCLK tree, targets, power by group), the hand-off views, the pin map, the spare-cell table, the base digest, the stricter antenna probe, the access counts and the differential simulation; a summary in `build/signoff/summary.txt` |
 | `make views` | hand-off views of the final layout in `build/views` (GDS, LEF, Liberty at three corners, netlists, SPEF, SDC) and their check |
 | `make pinmap` | `doc/pinmap.rst` from the final layout, compared with the committed map |
 | `make spare-table` | the spare-cell tables of `doc/integration.rst` from the final layout |
 | `make base-digest` | tool and kit versions and digests of the base layers and instances (`make base-compare RECORD=...` compares) |
 | `make eco ECO_NAME=...` | a metal-only change (patches and an edit script in `eco/NAME/`) on a finished build, with the library in `flow/metal_eco.mk` and `flow/colesberg/metal_eco/` |
+| `make reset-sync-proof` | the k-induction proof (SymbiYosys) that a reset synchronizer's output flop never falls at a clock edge in functional mode, the reason for a false path in `constraints/colesberg_func.sdc` |
+| `make clear-arcs` | every path through an asynchronous clear with OpenSTA's clear and preset arcs timed (sign-off times none), in each mode, on the sign-off run's layout (`scripts/clear_arcs.sh`) |
 | `scripts/port_margins.sh` | worst margin of each port group in one mode, on a sign-off run's layout |
 | `scripts/antenna_strict.sh` | the stricter antenna count on the final GDS, a probe outside sign-off |
 | `make check-selftest` | every own check run on its bad inputs, after `make signoff` |
 | `make -f flow/flow.mk layout-picture` | `runs/layout.png` from the flow's final picture (ImageMagick) |
 
-### Earlier releases
+### Releases
 
 Each release is built from its release commit in a clean clone, with an empty `build/` and
 `HOME`. Its `lock` check passes only against the locked files of that release.
 
 | Release | Commit | Command | Configuration |
 |---|---|---|---|
+| 1.3 | 3d3d3f1 | `make signoff JOBS=8` | `colesberg` |
 | 1.2 | acd48fe | `make signoff JOBS=8` (1.1 rebuilt, then the metal-only change on it) | `colesberg` (1.1) and `colesberg_eco` (1.2) |
 | 1.1 | c1c1081 | `make signoff JOBS=8` | `colesberg` |
 | 1.0 | 76523a9 | `make signoff JOBS=8` | `colesberg` |
@@ -235,7 +263,7 @@ Each release is built from its release commit in a clean clone, with an empty `b
 `build/` may be a link to a cache folder. Every result is rebuilt from the committed files.
 
 Tools the project needs, all on the machine: the `signoff` command (the project's sign-off),
-OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator 5, Icarus Verilog 13,
+OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), SymbiYosys with Yosys-SMTBMC, Verilator 5, Icarus Verilog 13,
 KLayout with the kit's decks, Python 3 (standard library only), and the IHP SG13G2 kit
 (`$PDK_ROOT/ihp-sg13g2`, with its SRAM and I/O libraries).
 
@@ -253,7 +281,7 @@ KLayout with the kit's decks, Python 3 (standard library only), and the IHP SG13
 | `model/` | the Python reference model and the case generator for `tests/cases/` |
 | `constraints/` | SDC for the functional, scan-shift and scan-capture modes |
 | `flow/` | the flow: `config.mk` by stage, `flow.mk`, `metal_eco.mk` for metal-only changes, and the Tcl library in `flow/colesberg/` |
-| `scripts/` | own checks: floorplan, LCLK tree, scan shift, targets, depths, four-state reset |
+| `scripts/` | own checks: floorplan, LCLK tree, scan shift, targets, depths, four-state reset, reset synchronizer proof, paths through clears |
 | `signoff/` | the `signoff` configuration `colesberg` and the specification's limits |
 | `eco/` | `src.mk`, which applies a metal-only change's patches to a copy of the sources |
 | `runs/` | the runs table, run records, report excerpts and the layout picture |
