@@ -228,3 +228,17 @@ Other checks of the run
   The record run of 1.3 had 2 gates inside ``eb1`` at 210.9.
 - The base digest of this build is ``runs/2026-12-26_base_digest_release_1_3.txt``, which
   ``flow/metal_eco.mk`` names as the base of a later metal-only change.
+
+Own checks on bad inputs
+------------------------
+
+``CHECKS_WORK=<work> tests/checks/run_bad_inputs.sh build`` on the release build at commit
+3d3d3f1: ``BAD INPUTS PASS: all 60 cases fail as expected (2 not run, listed above)``, the two
+new cases among them::
+
+    ok    reset_sync_proof meta_toggles: ... Assert failed in reset_sync_fall: reset_sync_fall.sv:41.7-41.25
+    ok    clear_arcs no_clear_exceptions: MISS func slow_1p08V_125C max -33.790 spi_cs_n ->
+          u_core.u_spi_bridge.u_clocked_sync.meta$_DFF_PN1_/D via u_core.spi_clocked$_DFF_PN0_/RESET_B
+
+The two cases of the metal-only change's ECO check were not run, since this build holds no
+metal-only change. The ECO stage's antenna guard has no case in the suite.

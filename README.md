@@ -61,8 +61,8 @@ its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an es
   figures among them) and every own check, 46 min on the layout that the flow built from an empty
   `build/` in a clean clone at 8f8c275 (2 h 08 min to GDS). The figures were recorded by run
   `2026-12-26_signoff_record_1_3b` on the same layout, since sign-off takes `--release` and
-  `--record` only in runs of their own. Later commits change only documents, run records and the
-  picture.
+  `--record` only in runs of their own. Later commits change only documents, run records, the
+  picture and the name of the base-digest record in `flow/metal_eco.mk` (read only by `make eco`).
 - What changes, in the RTL only, with the register map and the behaviour at the pins of 1.2
   (REV stays 0x02, since REV names the register map):
   - Ingress bank writes: each bank's data register collects a word's four bytes, and the word
