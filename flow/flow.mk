@@ -44,8 +44,9 @@ CTS_FILES = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(TCL)/trunk.tcl $(TCL
   $(TCL)/clock_report.tcl $(TCL)/repair.sdc $(TCL)/port_timing.tcl \
   $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
 ROUTE_FILES = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(TCL)/route.tcl $(TCL)/layers.tcl \
-  $(TCL)/grt_repair.tcl $(TCL)/decap.tcl
+  $(TCL)/grt_repair.tcl $(TCL)/decap.tcl $(TCL)/setup.tcl $(TCL)/sram_diodes.tcl
 ECO_FILES = $(RESULTS)/5_3_route.odb $(RESULTS)/5_route.sdc $(TCL)/eco.tcl $(TCL)/setup.tcl $(TCL)/views/extract.tcl \
+  $(TCL)/sram_diodes.tcl \
   $(TCL)/repair.sdc \
   $(TCL)/flow.sdc $(COLESBERG_ROOT)/constraints/colesberg_func.sdc
 FINISH_FILES = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc

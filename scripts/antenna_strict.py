@@ -3,6 +3,9 @@ import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
+# Largest antenna ratio that may stand, against the deck's limit of 200.
+STAND = 220.0
+
 
 def main():
     path = sys.argv[1]
@@ -53,6 +56,16 @@ def main():
     for centre in sorted(gates):
         rules, (worst, ratio) = gates[centre]
         print(f"gate at ({centre[0]:8.2f}, {centre[1]:8.2f}) um  {worst} {ratio:6.1f}  {' '.join(sorted(rules))}")
+
+    # VERDICT
+    # The deck marks every ratio from its limit of 200 up; a ratio up to
+    # STAND may stand, and any gate above it fails the probe.
+    over = [(centre, worst, ratio) for centre, (_, (worst, ratio)) in gates.items() if ratio > STAND]
+    if over:
+        for centre, worst, ratio in sorted(over, key=lambda entry: -entry[2]):
+            print(f"over {STAND:g}: gate at ({centre[0]:8.2f}, {centre[1]:8.2f}) um  {worst} {ratio:6.1f}")
+        sys.exit(f"FAIL antenna_strict: {len(over)} gates above a ratio of {STAND:g}")
+    print(f"PASS antenna_strict: no gate above a ratio of {STAND:g} ({len(gates)} gates marked from 200 up)")
 
 
 if __name__ == "__main__":

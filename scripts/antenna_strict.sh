@@ -1,7 +1,11 @@
 #!/usr/bin/env bash
-# Probe outside sign-off: the kit's antenna deck with no credit for a
-# driver's diffusion, so that a gate counts as protected only by a diode
-# on its own net. The deck is edited at run time and never committed.
+# Probe outside sign-off: the kit's antenna deck, edited so that a driver's
+# or a diode's diffusion protects a gate only from the metal layer that joins
+# it to the gate upwards, where the kit's deck credits it whatever metal
+# joins it. The SRAMs' own metal and gates count, since the final GDS holds
+# them. The deck is edited at run time and never committed.
+# scripts/antenna_strict.py fails on any gate above a ratio of 220 (the
+# deck's limit is 200) and lists every marked gate.
 set -uo pipefail
 
 gds=${1:?usage: scripts/antenna_strict.sh GDS [WORK]}

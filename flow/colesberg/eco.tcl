@@ -202,8 +202,17 @@ dict for {net_name pins} $repairs {
   }
 }
 utl::info FLW 164 "$buffers buffers for [dict size $violators] pins over their slew or capacitance limit."
+
+# SRAM ANTENNA DIODES
+# A hold or slew buffer can take an SRAM pin, or a gate that an SRAM drives,
+# away from the diode placed beside it before global routing: such a pin gets
+# a diode of its own here (flow/colesberg/sram_diodes.tcl).
+source $::env(COLESBERG_ROOT)/flow/colesberg/sram_diodes.tcl
+::colesberg::place_sram_diodes ANTENNA_SRAM_ECO $::env(REPORTS_DIR)/5_4_eco_sram_diodes.rpt
 detailed_placement
+global_connect
 check_placement -verbose
+::colesberg::check_sram_diodes $::env(REPORTS_DIR)/5_4_eco_sram_diodes.rpt
 
 set after [net_signatures]
 set touched 0

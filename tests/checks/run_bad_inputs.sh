@@ -55,7 +55,8 @@ unchanged() {
 # Bad inputs that come from the design are derived from BUILD, which is only
 # read, into the work folder.
 for check in scan_shift reset_4state lclk_tree check_targets check_floorplan sram_models pinmap spare_table spare_sinks \
-  base_digest access_counts power_groups diff_sim idle_case eco_check reset_sync_proof clear_arcs; do
+  base_digest access_counts power_groups diff_sim idle_case eco_check reset_sync_proof clear_arcs \
+  antenna_strict sram_diodes; do
   rm -rf "${work:?}/$check"
   mkdir -p "$work/$check"
 done
@@ -338,6 +339,27 @@ expect power_groups unparsed '^POWER GROUPS FAIL' 'unparsed line' \
   python3 scripts/power_groups.py tests/cases/power_groups/unparsed/instances.tsv
 expect power_groups parts_differ '^POWER GROUPS FAIL' 'u_core.ib0.u_macro parts add up to' \
   python3 scripts/power_groups.py tests/cases/power_groups/parts_differ/instances.tsv
+
+# ANTENNA STRICT
+# The probe's judge on a report with a gate above the ratio that may stand,
+# and on a missing report and a missing GDS.
+dir=$work/antenna_strict
+verdict='^FAIL antenna_strict'
+expect antenna_strict over_220 "$verdict" 'gates above a ratio of 220' \
+  python3 scripts/antenna_strict.py $cases/antenna_strict/over_220.lyrdb
+expect antenna_strict report_missing "$verdict" 'cannot read' \
+  python3 scripts/antenna_strict.py "$dir/none.lyrdb"
+expect antenna_strict gds_missing "$verdict" 'missing input' \
+  scripts/antenna_strict.sh "$dir/none.gds" "$dir/gds_missing"
+
+# SRAM DIODES
+# The route and ECO stages' check that every SRAM input driven by logic and
+# every gate an SRAM drives has a diode beside it, on the finished database
+# with one input's diodes taken away.
+dir=$work/sram_diodes
+expect sram_diodes no_diode '^FAIL sram_diodes' 'SRAM pins without a diode beside them' \
+  env DIODES_ODB="$results/6_final.odb" DIODES_REPORT="$dir/no_diode.rpt" COLESBERG_ROOT="$PWD" \
+  openroad -no_init -no_splash -exit $cases/sram_diodes/no_diode.tcl
 
 # ECO CHECK
 # The metal-only change's check of its spliced database runs as the flow runs
