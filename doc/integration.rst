@@ -11,11 +11,13 @@ registers and bus timing are specified in the Colesberg-TST interface document, 
 pins in the Colesberg-TST pad-to-package map, and the function in the Colesberg-TST
 specification.
 
-These notes describe release 1.3, a full-layer respin with the pads, register map, REV (0x02)
-and pin behaviour of release 1.2 and fewer SRAM accesses. Release 1.2 is a metal-only revision
-of release 1.1 that adds the CM_CE interrupt. Release 1.1 has the RTL of release 1.0 and adds
+These notes describe release 1.3.1, the RTL, constraints and floorplan of release 1.3 rebuilt
+with an antenna diode beside every SRAM input that logic drives and every gate that an SRAM
+drives. Release 1.3 is a full-layer respin with the pads, register map, REV (0x02) and pin
+behaviour of release 1.2 and fewer SRAM accesses. Release 1.2 is a metal-only revision of
+release 1.1 that adds the CM_CE interrupt. Release 1.1 has the RTL of release 1.0 and adds
 spare cells, decap and the capture mode. Measured figures come from run
-``2026-12-26_signoff_release_1_3``, the release run of 1.3, which passed sign-off under the
+``2026-12-27_signoff_release_1_3_1``, the release run of 1.3.1, which passed sign-off under the
 release bars on a layout built from an empty build folder.
 
 Supplies
@@ -47,10 +49,10 @@ not a frequency offset. The constraints reserve 3% of each period for setup and 
 as clock uncertainty, and the board's jitter must fit in it. All three input clocks are treated
 as asynchronous to each other.
 
-The LCLK tree reaches every ``lclk`` register at most 3.146 ns after the pad at the slow
-corner, with 0.543 ns of skew (0.277 ns at the fast corner), against the specification's
+The LCLK tree reaches every ``lclk`` register at most 3.156 ns after the pad at the slow
+corner, with 0.524 ns of skew (0.264 ns at the fast corner), against the specification's
 3.5 ns and 0.6 ns, as measured by ``scripts/lclk_tree.tcl`` on sign-off's extraction in run
-``2026-12-26_signoff_release_1_3``.
+``2026-12-27_signoff_release_1_3_1``.
 
 Power-up and reset
 ==================
@@ -93,26 +95,26 @@ on the rising edge of ``lclk`` and meet a receiver that samples on the next risi
 Alignment FIFO and skew window).
 
 The margins below were measured in functional mode at every corner, on sign-off's layout and
-extraction with 5% OCV, one corner to a session (``scripts/port_margins.sh`` on run
-``2026-12-26_signoff_release_1_3``). The worst corner is given.
+extraction with 5% OCV, one corner to a session (``scripts/port_margins.sh`` on the layout of
+run ``2026-12-27_signoff_release_1_3_1``). The worst corner is given.
 
 ==========================  ===========================  =========  =====================
 Path                        Requirement                  Margin     Corner, pin
 ==========================  ===========================  =========  =====================
-Ingress setup               valid 5.8 ns after ``lclk``  +2.862 ns  slow, ``ing_data[15]``
-Ingress hold                held 1.0 ns after ``lclk``   +0.225 ns  slow, ``ing_data[16]``
-Egress setup                5.1 ns before ``egr_clk``    +1.039 ns  slow, ``egr_data[16]``
-Egress hold                 1.0 ns after ``egr_clk``     +0.089 ns  fast, ``egr_data[4]``
-``egr_fp`` setup and hold   as the egress data           +2.010 ns  slow (hold +0.232 ns,
+Ingress setup               valid 5.8 ns after ``lclk``  +3.013 ns  slow, ``ing_fp``
+Ingress hold                held 1.0 ns after ``lclk``   +0.178 ns  slow, ``ing_data[16]``
+Egress setup                5.1 ns before ``egr_clk``    +1.067 ns  slow, ``egr_data[21]``
+Egress hold                 1.0 ns after ``egr_clk``     +0.118 ns  fast, ``egr_data[4]``
+``egr_fp`` setup and hold   as the egress data           +2.049 ns  slow (hold +0.223 ns,
                                                                     fast)
-``spi_mosi`` setup          valid 40 ns after the        +3.720 ns  slow
+``spi_mosi`` setup          valid 40 ns after the        +3.662 ns  slow
                             falling edge
-``spi_cs_n`` to the shift   valid 40 ns after the        +3.808 ns  slow
+``spi_cs_n`` to the shift   valid 40 ns after the        +3.815 ns  slow
 logic                       falling edge
-``spi_cs_n`` hold           held 0 ns                    +0.801 ns  fast
-``spi_miso`` setup          40 ns before the rising      +0.581 ns  slow, 8 pF
+``spi_cs_n`` hold           held 0 ns                    +0.794 ns  fast
+``spi_miso`` setup          40 ns before the rising      +0.576 ns  slow, 8 pF
                             edge at the master
-``irq_n``                   9.6 ns from its register     +1.118 ns  slow, 8 pF
+``irq_n``                   9.6 ns from its register     +1.076 ns  slow, 8 pF
 ==========================  ===========================  =========  =====================
 
 The hold margins of both buses are small, and the card must not eat them. On the egress side
@@ -177,7 +179,7 @@ Chains    Clock         Scan inputs                    Scan outputs             
 15        ``spi_sclk``  ``ing_data[15]``               ``egr_data[15]``               71
 ========  ============  =============================  =============================  ========
 
-The chain lengths are those of the release 1.3 layout (run ``2026-12-26_signoff_release_1_3``,
+The chain lengths are those of the release 1.3.1 layout (run ``2026-12-27_signoff_release_1_3_1``,
 in which ``scripts/scan_shift.sh`` flushed a pattern through every chain of the routed netlist).
 IRQ_STATUS and IRQ_EN bit 5 are scan flops in 1.3. The MISO register, clocked on the falling
 edge, is in no chain. A full load takes 569 shifts (22.8 us).
@@ -185,8 +187,8 @@ The flow writes the order of each chain to ``3_scan_chains.txt`` among its repor
 
 The tester drives the scan inputs at most 10 ns after the rising edge of the chain's clock and
 samples the scan outputs with 10 ns of setup, as the shift constraints assume. In shift mode
-the setup margin is +0.963 ns (``rst_n`` recovery at the slow corner) and the hold margin
-+0.022 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
+the setup margin is +1.077 ns (the ``irq_n`` output bound at the slow corner) and the hold margin
++0.013 ns (fast corner), with the tester's inputs also taken as changing at the clock edge.
 
 Capture is a timed mode of its own: ``test_mode`` high, ``scan_en`` low and every clock at
 40 ns. The tester changes its inputs between 1 ns and 10 ns after a clock edge and samples the
@@ -196,9 +198,9 @@ outputs 10 ns before the next edge. Every bus input is timed against ``lclk``, s
 pulse one clock domain per capture, never both sides of a crossing, and hold ``rst_n`` high
 through a capture, because ``rst_n`` then drives every asynchronous reset directly.
 
-In run ``2026-12-26_signoff_release_1_3`` capture met setup by +0.963 ns and hold by +0.022 ns at
-every corner. Its port margins (``scripts/port_margins.sh`` with the capture constraints) are
-at least +0.225 ns of ingress hold at the slow corner and +1.566 ns of SPI input hold at the
+In run ``2026-12-27_signoff_release_1_3_1`` capture met setup by +1.077 ns and hold by +0.013 ns
+at every corner. Its port margins (``scripts/port_margins.sh`` with the capture constraints) are
+at least +0.178 ns of ingress hold at the slow corner and +1.580 ns of SPI input hold at the
 fast corner.
 
 No test patterns are delivered, since no ATPG tool is available. In capture the open clock
@@ -208,8 +210,8 @@ Power
 =====
 
 On the bench's workload (full load on all four ports with multicast and a page swap), the chip
-draws an estimated 145.7 mW at the typical corner: 77.1 mW in the pads, 18.6 mW in the SRAMs
-and 26.2 mW in the clock trees (run ``2026-12-26_signoff_release_1_3``; release 1.2 drew
+draws an estimated 145.8 mW at the typical corner: 77.1 mW in the pads, 18.6 mW in the SRAMs
+and 26.3 mW in the clock trees (run ``2026-12-27_signoff_release_1_3_1``; release 1.2 drew
 174.1 mW). The activity comes from a simulation without cell delays, so glitch power is left
 out. The SRAM share rests on the kit's SRAM Liberty at the typical corner and on sign-off's
 treatment of the SRAM enable conditions, which charges a port enabled a fraction d of the cycles
@@ -217,12 +219,12 @@ d squared of its access energy. Counted by access, the SRAMs draw about 40 mW.
 
 Decap fills the free row space ahead of detailed routing, apart from a few sites in each gap
 and the SRAM pin channels, which are kept for hold buffers and antenna diodes. The
-layout of run ``2026-12-26_signoff_release_1_3`` holds 109,017 decap cells (106,721
-``sg13g2_decap_8`` and 2,296 ``sg13g2_decap_4``), about 3.8 nF between VDD and VSS at the typical corner, from an ngspice
+layout of run ``2026-12-27_signoff_release_1_3_1`` holds 109,549 decap cells (107,252
+``sg13g2_decap_8`` and 2,297 ``sg13g2_decap_4``), about 3.8 nF between VDD and VSS at the typical corner, from an ngspice
 run of the kit's cell netlists (``scripts/decap_cap.sh``). A metal-only change must remove
 neither decap nor fill.
 
-The static drop on the same workload is 0.315% (3.78 mV) on VDD and 0.266% (3.19 mV) on VSS,
+The static drop on the same workload is 0.320% (3.84 mV) on VDD and 0.266% (3.19 mV) on VSS,
 against the specification's 3%. The analysis takes ideal supplies at the four VDD and
 four VSS pads and leaves out the pads' own current, and IOVDD and IOVSS are not analysed.
 
@@ -253,7 +255,7 @@ File                                   Contents
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``. The
 pad-to-package map is generated from the same database by ``scripts/pinmap.py``. The views and
-the map of release 1.3 were built from the database of run ``2026-12-26_signoff_release_1_3``,
+the map of release 1.3.1 were built from the database of run ``2026-12-27_signoff_release_1_3_1``,
 and the views check read all 12 files back. The map equals that of release 1.2. Each Liberty
 model is written in a session that loads only its own corner.
 
@@ -269,8 +271,8 @@ centre is that of the box around its cells, in micrometres from the lower left c
 die.
 
 The table is generated by ``scripts/spare_table.tcl`` from the final database of run
-``2026-12-26_signoff_release_1_3``. The script stops with an error if a cluster is incomplete, a
-tie cell is missing or a flop's clock does not lead through buffers, inverters and delay cells
+``2026-12-27_signoff_release_1_3_1``. The script stops with an error if a cluster is incomplete,
+a tie cell is missing or a flop's clock does not lead through buffers, inverters and delay cells
 to a clock pad.
 
 =======  ==============  ===================================================================================  ==========
@@ -356,21 +358,26 @@ In all, 70 clusters hold 700 gates, 140 flops and 980 tie cells, with a cell are
 What is signed off
 ==================
 
-Release 1.3 is signed off. Run ``2026-12-26_signoff_release_1_3`` built the chip from an empty
-build folder and read SIGNOFF PASS under the release bars, with the lock and the recorded
+Release 1.3.1 is signed off. Run ``2026-12-27_signoff_release_1_3_1`` built the chip from an
+empty build folder and read SIGNOFF PASS under the release bars, with the lock and the recorded
 figures compared, and the project's own checks passed in the same run: scan shift, four-state
 reset, the reset synchronizer proof, LCLK tree, targets, power by group, views, pin map, spare
 table, base digest, the stricter antenna probe, the SRAM access counts against their model, the
 differential simulation against release 1.2 on every bench run and the IDLE case test. Setup is
-met by +0.273 ns in functional mode and +0.963 ns in shift and capture, and hold by at least
-+0.022 ns. Power is 145.7 mW against the goal of 164 mW, and the SRAMs 18.6 mW against 40 mW.
+met by +0.576 ns in functional mode and +1.077 ns in shift and capture, and hold by at least
++0.013 ns. Power is 145.8 mW against the goal of 164 mW, and the SRAMs 18.6 mW against 40 mW.
+
+Release 1.3 passed sign-off in run ``2026-12-26_signoff_release_1_3`` with the same RTL and
+constraints, but without the diodes at the SRAMs, and its GDS holds SRAM inputs at antenna
+ratios up to 217.9 on the stricter count below, and up to 221 (above the 220 that may stand) as
+reported for a clean build of its last commit. Release 1.3.1 replaces it.
 
 Sign-off times no path through a flop's clear-to-output arc. The constraints carry an exception
 with its reason for every such path that the design does not rely on (the fall of ``rst_n`` in
 every mode; the clear arcs of the SPI registers that ``spi_cs_n`` clears and the fall through
 each reset synchronizer's output flop in functional mode). Timed with clear arcs
 (``make clear-arcs``) on the release layout, one path still misses: the soft line reset
-register reaches the ``egr_fp`` pin through the clear of the ``egr_fp`` register 1.094 ns after
+register reaches the ``egr_fp`` pin through the clear of the ``egr_fp`` register 1.141 ns after
 the egress budget at the slow corner, so a LINE_RST written in the cycle in which ``egr_fp`` is
 high may cut that pulse short.
 
@@ -395,12 +402,16 @@ passed in the same run. Setup is met in all three modes at every corner (+0.505 
 functional mode, +0.548 ns in shift and capture), and hold by at least +0.032 ns. Release 1.0
 (commit 76523a9, run ``2026-12-24_signoff_release_1_0``) was signed off before that.
 
-A stricter copy of the kit's antenna deck, which credits no driver's diffusion, marks 10 gates at
-5 places on the release 1.3 layout, at ratios of 200.3 to 217.9 against 200: inside SRAMs ``eb0``,
-``eb1`` and ``eb2`` and at the inputs of a buffer and a hold delay cell (two nets at 208.4 and
-208.5 on the release 1.1 and 1.2 layouts). Sign-off's antenna check reads the SRAMs' gate areas from their LEFs but
-credits the driver's diffusion, so it passes these nets, and they were not repaired. The
-sign-off tool's notes for this kit let such a count stand up to 220.
+The SRAM LEFs carry none of the metal inside the macros, and the kit's antenna deck credits a
+driver's diffusion whatever metal joins it to the gate, so neither sign-off's antenna check nor
+the kit's deck sees a net that reaches an SRAM input on Metal3 with its driver joined only
+higher up. The flow therefore places an antenna diode in the row nearest to every SRAM input
+that logic drives and beside every gate that an SRAM drives, before global routing, and stops
+if any such pin is left without one. A stricter copy of the kit's deck, in which a driver or a
+diode protects a gate only from the metal layer that joins it and the macros' own metal and
+gates count, marks no SRAM input on the release 1.3.1 layout and two gates of one logic cell at
+200.2 against 200 (``scripts/antenna_strict.sh``, which fails above 220). The sign-off tool's
+notes for this kit let such a count stand up to 220.
 
 Sign-off also leaves these out, as its notes on that run say:
 

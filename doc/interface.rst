@@ -9,8 +9,9 @@ the SPI port on the south edge. This document specifies the pads, the bus timing
 protocol, the registers and the connection memory words, and the outcome wherever two requests
 can meet. Function and internal timing are in the Colesberg-TST specification.
 
-The document describes release 1.3. Release 1.2 has the same pads, timing, protocol and
-registers, and differs only in one case of an IDLE write, noted at IDLE. Release 1.1 differs
+The document describes releases 1.3 and 1.3.1, which differ only in their layout (antenna
+diodes at the SRAMs). Release 1.2 has the same pads, timing, protocol and registers, and differs
+only in one case of an IDLE write, noted at IDLE. Release 1.1 differs
 from both in REV and in bit 5 of IRQ_STATUS and IRQ_EN, as noted at those registers.
 
 Pads

@@ -14,7 +14,7 @@ about 30,000 standard cells (estimate), timed at 103.68 MHz. It replaces an olde
 pin, so the pad order and the 100-pin TQFP are fixed. The pads, the SPI protocol and the
 registers are specified in the Colesberg-TST interface document. This document gives the
 function, the timing inside the chip and the derivation of its sizes and margins. It describes
-release 1.3, and section Revisions gives what the earlier releases differ in.
+release 1.3.1, and section Revisions gives what the earlier releases differ in.
 
 Frame and tributaries
 =====================
@@ -753,7 +753,7 @@ Margins
 -------
 
 The margins below are the smallest slacks of each port group in functional mode, on sign-off's
-layout and extraction of run ``2026-12-26_signoff_release_1_3`` (``scripts/port_margins.sh``,
+layout and extraction of run ``2026-12-27_signoff_release_1_3_1`` (``scripts/port_margins.sh``,
 one corner to a session, setup at the slow corner, hold at the corner named). Each port keeps
 that margin, and the rest of its budget goes to the pads, the clock insertion, the wire to the
 register and, on the egress and ingress buses, the delay cells added for hold.
@@ -761,16 +761,16 @@ register and, on the egress and ingress buses, the delay cells added for hold.
 ===========================  ===========  ==============  =========================================
 Port group                   Setup        Hold            Where the rest of the budget goes
 ===========================  ===========  ==============  =========================================
-Ingress bus (``ing_data``)   +2.862 ns    +0.225 ns slow  input pad, hold delay cells, LCLK insertion
-Egress bus (``egr_data``)    +1.039 ns    +0.089 ns fast  data delay cells for hold, output pad into
+Ingress bus (``ing_data``)   +3.013 ns    +0.178 ns slow  input pad, hold delay cells, LCLK insertion
+Egress bus (``egr_data``)    +1.067 ns    +0.118 ns fast  data delay cells for hold, output pad into
                                                           10 pF against ``egr_clk``'s pad
-``egr_fp``                   +2.010 ns    +0.232 ns fast  as the egress bus
-``spi_miso`` (8 pF)          +0.581 ns    not binding     ``spi_sclk`` pad and tree, falling-edge
+``egr_fp``                   +2.049 ns    +0.223 ns fast  as the egress bus
+``spi_miso`` (8 pF)          +0.576 ns    not binding     ``spi_sclk`` pad and tree, falling-edge
                                                           launch, output pad into 8 pF
-``irq_n`` (8 pF)             +1.118 ns    none            CCLK insertion, output pad into 8 pF
+``irq_n`` (8 pF)             +1.076 ns    none            CCLK insertion, output pad into 8 pF
                                                           (``set_max_delay`` 9.6 ns)
-``spi_mosi``                 +3.720 ns    not binding     input pad and the ``spi_sclk`` tree
-``spi_cs_n``                 +3.808 ns    +0.801 ns fast  input pad, reset distribution of the SPI
+``spi_mosi``                 +3.662 ns    not binding     input pad and the ``spi_sclk`` tree
+``spi_cs_n``                 +3.815 ns    +0.794 ns fast  input pad, reset distribution of the SPI
                                                           slave
 ===========================  ===========  ==============  =========================================
 
@@ -1017,7 +1017,16 @@ Release  REV    Change
 1.1      0x01   the RTL of 1.0 on a new layout, with spare cells, decap and the capture mode
 1.2      0x02   metal-only revision of 1.1 that adds the CM_CE interrupt
 1.3      0x02   the function and register map of 1.2 on new masks, with fewer SRAM accesses
+1.3.1    0x02   the RTL of 1.3 on new masks, with an antenna diode at every SRAM input
+                driven by logic and every gate that an SRAM drives
 =======  =====  ===========================================================================
+
+Release 1.3.1 has the RTL, constraints, floorplan and pads of release 1.3, and so its function,
+registers and REV. Its layout adds an antenna diode in the row nearest to every SRAM input that
+a logic cell drives and beside every gate that an SRAM output drives, since the SRAM views carry
+none of the macros' own metal and the nets into them came close to, and in one build above, the
+antenna ratio that may stand. Timing and power figures move slightly with the new layout
+(section Margins).
 
 Release 1.3 is a full-layer respin of release 1.2 with the same pads, register map and REV. REV
 names the register map, as it did when release 1.1 respun 1.0. The 1.2 change is ordinary RTL in

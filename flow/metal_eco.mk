@@ -15,7 +15,7 @@ ECO_TCL = $(TCL)/metal_eco
 BASE_RESULTS = $(BUILD)/results/ihp-sg13g2/colesberg/base
 BASE_GDS = $(BASE_RESULTS)/colesberg_final.gds
 BASE_STAMPS = $(BUILD)/stamps
-BASE_RECORD ?= $(COLESBERG_ROOT)/runs/2026-12-26_base_digest_release_1_3.txt
+BASE_RECORD ?= $(COLESBERG_ROOT)/runs/2026-12-27_base_digest_release_1_3_1.txt
 
 .PHONY: eco-synth eco-base-check eco-edit eco-route eco-finish eco-final-gds metal-eco eco-pictures
 

@@ -290,3 +290,27 @@ corner (hold), in ns; ``est.`` marks figures from placement parasitics rather th
      - 0
      - passed (3 of 3), LVS 28 of 28
      - 703,913 um2 of cells, 52.66% routed, 70 spare clusters
+   * - ``2026-12-27_signoff_record_1_3_1``
+     - b185199
+     - an antenna diode beside each SRAM input driven by logic and each gate an SRAM drives
+       (1,316 before global routing, 22 in the ECO stage); flow to GDS in the working
+       checkout, then ``signoff run --record``: SIGNOFF PASS, 30 passed; ``runs/signoff.csv`` renewed; the
+       stricter antenna count marks no SRAM input, 2 gates at 200.2
+     - +0.576
+     - 0
+     - +0.013 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 711,459 um2 of cells, 52.79% routed, 70 spare clusters
+   * - ``2026-12-27_signoff_release_1_3_1``
+     - 982021a
+     - the release run on a layout built from an empty build folder in a clean clone of
+       b185199 (final netlist equal to the record run's): SIGNOFF PASS, 31 passed, every
+       recorded figure compared and equal; every own check passed; record in
+       ``2026-12-27_signoff_release_1_3_1.rst``
+     - +0.576
+     - 0
+     - +0.013 (fast)
+     - 0
+     - passed (3 of 3), LVS 28 of 28
+     - 711,459 um2 of cells, 52.79% routed, 70 spare clusters

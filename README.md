@@ -5,32 +5,35 @@ tributaries on DS1 line cards. Four ingress STS-12 telecom buses (8 bits at 77.7
 aligned into a 103.68 MHz core, switched through four ingress banks, a 4x4 byte crossbar and
 four egress banks under SEC-DED-protected connection memories with hitless page swaps, and
 sent out on four egress buses with a forwarded clock. The chip is one flat IHP SG13G2 design:
-96 pads in the previous part's order around twelve kit SRAMs, some 32,000 placed cells in
-release 1.3 (fill and decap aside).
+96 pads in the previous part's order around twelve kit SRAMs, some 33,600 placed cells in
+release 1.3.1 (fill and decap aside).
 
 ![Routed chip](runs/layout.png)
 
-**Status.** Release 1.3 (run `2026-12-26_signoff_release_1_3`, commit 3d3d3f1) is **signed
-off** and is the current product: a full-layer respin with the function and register map of 1.2
-that takes out the SRAM accesses that no output needs. The release run read `SIGNOFF PASS` under
-the release bars, with the lock and the recorded figures compared and every own check passing,
-on a layout built from an empty `build/` (`runs/2026-12-26_signoff_release_1_3.rst`). Power is
-145.70 mW against the goal of 164 and the SRAMs 18.63 mW against 40. The differential simulation
-finds no differing pin in any cycle of the 11 bench runs against 1.2, and the IDLE case test
-shows the one difference that the interface allows and no other. The constraints now carry an
-exception with its reason for every path through an asynchronous clear that the design does not
-rely on. Timed with clear arcs, which sign-off does not time, one functional path still misses
-(the soft line reset clearing the `egr_fp` register, -1.094 ns at the slow corner; see Release 1.3).
-Release 1.2 (commit acd48fe) stays signed off. No test patterns are delivered, since no ATPG tool
-is on the machine.
+**Status.** Release 1.3.1 (run `2026-12-27_signoff_release_1_3_1`, commit 982021a) is **signed
+off** and is the current product: the RTL, constraints and floorplan of release 1.3, rebuilt
+with an antenna diode beside every SRAM input that logic drives and beside every gate that an
+SRAM output drives. The release run read `SIGNOFF PASS` under the release bars, with the lock
+and the recorded figures compared and every own check passing, on a layout built from an empty
+`build/` in a clean clone (`runs/2026-12-27_signoff_release_1_3_1.rst`). The stricter antenna
+count, which credits a driver or a diode only from the metal that joins it and reads the SRAMs'
+own metal, now marks no SRAM input and two gates of one logic cell at 200.2 (up to 220 may
+stand); on the 1.3 layout it marked SRAM inputs up to 217.9, and up to 221 on a clean build of
+commit 2fc3c6f as reported (not rerun here). Power is 145.81 mW against the goal of 164 and the
+SRAMs 18.65 mW against 40. Timed with clear arcs, which sign-off does not time, one functional
+path still misses (the soft line reset clearing the `egr_fp` register, -1.141 ns at the slow
+corner; see Release 1.3). Release 1.3 (commit 3d3d3f1) passed sign-off, but its GDS holds the
+SRAM antenna ratios above; 1.3.1 replaces it. Release 1.2 (commit acd48fe) stays signed off. No
+test patterns are delivered, since no ATPG tool is on the machine.
 
 ## Targets and measured results
 
-Figures are those of the release run `2026-12-26_signoff_release_1_3`
-(`runs/2026-12-26_signoff_release_1_3.rst`) at commit 3d3d3f1, on the layout that the flow built
-from an empty `build/` at commit 8f8c275 (the two commits differ only in `runs/signoff.csv`).
-SRAM timing rests on the kit's Liberty at each corner. Power is at the typical corner only, and
-its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an estimate.
+Figures are those of the release run `2026-12-27_signoff_release_1_3_1`
+(`runs/2026-12-27_signoff_release_1_3_1.rst`) at commit 982021a, on the layout that the flow
+built from an empty `build/` at commit b185199 (the two commits differ only in
+`runs/signoff.csv`). SRAM timing rests on the kit's Liberty at each corner. Power is at the
+typical corner only, and its SRAM figure rests on sign-off's accounting (see Release 1.3), so it
+is an estimate. Bench and simulation figures are of the 1.3 RTL, which 1.3.1 keeps.
 
 | Target | Specification or goal | Measured | State |
 |---|---|---|---|
@@ -38,21 +41,64 @@ its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an es
 | CM read to egress-bank write | at most 7 core cycles, equal for all banks | 7 on all four banks (bench) | met |
 | Pad-to-pad delay | two rows plus a fixed pipeline | 2212 LCLK cycles (bench, ALIGN_DEPTH 64) | met |
 | Function of 1.2 | every output pin equal to 1.2 in every cycle after reset, apart from the IDLE case | 0 differing cycles in 11 bench runs (`scripts/diff_sim.sh`); 85 cycles of the IDLE case and no other in `scripts/idle_case.sh` | met |
-| Power, workload, typical | goal at most 164 mW | 145.70 mW (pads 77.14, SRAMs 18.63, clock 26.22) | met (estimate) |
-| SRAM power, workload, typical | goal at most 40 mW | 18.63 mW by sign-off; about 40.1 mW by Liberty energy per counted access | met by sign-off's figure |
-| CCLK period | 9.645 ns, slow corner with OCV | setup +0.273 ns worst (ECM word to `eb0`'s read enable) | met |
-| Hold | every corner, every mode | +0.022 ns fast (`icm0` address into the SRAM), +0.086 ns typical, +0.157 ns slow | met |
-| Scan shift and capture | 40 ns | setup +0.963 ns (`rst_n` recovery), hold +0.022 ns | met |
-| Clock-pin slew | at most 150 ps at typical | 120.9 ps worst | met |
-| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.221 ns lclk (func); 0.998 ns cclk (shift, capture) worst | met |
-| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.146 ns and 0.543 ns at slow (`scripts/lclk_tree.tcl`) | met |
-| Core utilization | 52% (project band 52 +/- 1%) | 52.66% routed | met |
+| Power, workload, typical | goal at most 164 mW | 145.81 mW (pads 77.15, SRAMs 18.65, clock 26.27) | met (estimate) |
+| SRAM power, workload, typical | goal at most 40 mW | 18.65 mW by sign-off; about 40.1 mW by Liberty energy per counted access (1.3 RTL) | met by sign-off's figure |
+| CCLK period | 9.645 ns, slow corner with OCV | setup +0.576 ns worst (`spi_miso` output budget); +0.815 ns inside (`eb1` read data to its register) | met |
+| Hold | every corner, every mode | +0.013 ns fast (`ecm0` address into the SRAM), +0.064 ns typical, +0.089 ns slow | met |
+| Scan shift and capture | 40 ns | setup +1.077 ns (`irq_n` output bound), hold +0.013 ns | met |
+| Clock-pin slew | at most 150 ps at typical | 127.5 ps worst | met |
+| Port-register skew | at most 0.5 ns on lclk (func), 1.2 ns (test modes) | 0.210 ns lclk (func); 1.006 ns cclk (shift, capture) worst | met |
+| LCLK insertion and skew | at most 3.5 ns and 0.6 ns | 3.156 ns and 0.524 ns at slow (`scripts/lclk_tree.tcl`) | met |
+| Core utilization | 52% (project band 52 +/- 1%) | 52.79% routed | met |
 | Spare cells | about 70 clusters as in 1.1 | 70 clusters | met |
-| Static IR drop | 3% per rail | VDD 0.315%, VSS 0.266% | met |
+| Static IR drop | 3% per rail | VDD 0.320%, VSS 0.266% | met |
 | Scan | 16 chains on the same pads | 16 chains, every chain flushed on the routed netlist | met |
 | DRC / LVS / antennas | clean | DRC passed (3 of 3 items), LVS 28 of 28, no antenna violation | met |
+| Antennas, stricter count (SRAM metal included, driver counted from its own metal) | at most 220 may stand, against 200 | 2 gates of one logic cell at 200.2; no SRAM input marked (`scripts/antenna_strict.sh`, not a sign-off check) | met, 2 gates listed |
 | Die | fixed outline | 2584.8 x 3900 um, core 1804.8 x 3118.5 um, pins and macros as 1.2 | met |
-| Paths through asynchronous clears | every crossing bounded or excepted with a reason | with clear arcs timed (`make clear-arcs`, not a sign-off check): 1 functional endpoint misses, `egr_fp` after a soft line reset, -1.094 ns | open |
+| Paths through asynchronous clears | every crossing bounded or excepted with a reason | with clear arcs timed (`make clear-arcs`, not a sign-off check): 1 functional endpoint misses, `egr_fp` after a soft line reset, -1.141 ns | open |
+
+## Release 1.3.1
+
+- Commit 982021a, run `2026-12-27_signoff_release_1_3_1` (`runs/2026-12-27_signoff_release_1_3_1.rst`):
+  SIGNOFF PASS under the release bars (31 checks passed, the lock, the six goals and the recorded
+  figures among them) and every own check, 37 min on the layout that the flow built from an empty
+  `build/` in a clean clone at b185199 (about 2 h 05 min to GDS). The figures were recorded by run
+  `2026-12-27_signoff_record_1_3_1` on a second build of b185199 whose final netlist is equal
+  byte for byte.
+- What changes, in the flow only (RTL, constraints, floorplan, pads and register map are those
+  of 1.3; REV stays 0x02):
+  - Before global routing, `flow/colesberg/sram_diodes.tcl` puts an `sg13g2_antennanp` in the
+    row nearest to each SRAM input that a logic cell drives (892 pins) and beside each gate that
+    an SRAM output drives (640 pins), and detailed placement legalizes them: 1,316 diodes, as
+    some pins share a net. The ECO stage gives a diode to each pin that one of its hold or slew
+    buffers took from its own (22). Both stages stop if a pin has no diode of its net within
+    60 um. Inputs tied by a tie cell are left out, since the tie cell's diffusion joins them on
+    Metal1.
+  - The reason: the SRAM LEFs carry no metal from inside the macro, which takes up to about 40%
+    of the antenna limit, and the kit's deck and sign-off's check credit a driver whatever metal
+    joins it, so neither sees a net that reaches an SRAM input on Metal3 with its driver joined
+    higher up.
+  - `scripts/antenna_strict.py` now fails on any gate above a ratio of 220, and lists each gate
+    from 200 up. It and the diode check were each seen to fail on a bad input
+    (`tests/cases/checks/antenna_strict/`, `tests/cases/checks/sram_diodes/`).
+- Against release 1.3: setup +0.576 ns (was +0.273), hold +0.013 ns at the fast corner (was
+  +0.022), 33,611 placed cells (was 32,264), 52.79% routed, 145.81 mW; every figure is in the
+  run record.
+- Open and listed:
+  - The stricter antenna count marks two gates, both transistors of one input of a NAND2 below
+    `eb1` on a logic net, at 200.2 against 200 (up to 220 may stand).
+  - Hold at the pins: ingress +0.178 ns (slow corner; +0.225 in 1.3, +0.368 in 1.2), egress
+    +0.118 ns (fast corner). The chip's worst hold is +0.013 ns (fast corner, `ecm0`'s address
+    into its SRAM).
+  - The LCLK tree's skew at the slow corner is 0.524 ns against the specification's 0.6 ns.
+  - Timed with clear arcs, the soft line reset reaches `egr_fp` through the clear of
+    `egr_fp_core` 1.141 ns after the egress budget at the slow corner (as in 1.3, below).
+  - The remaining items of 1.3 below (ATPG, compare points on random cycles, the ECO antenna
+    guard's missing bad-input case) stand for 1.3.1 too.
+- To build it: `make signoff JOBS=8` in a clean clone of commit 982021a (with
+  `SIGNOFF_RECORD=--release`); `make base-compare RECORD=runs/2026-12-27_base_digest_release_1_3_1.txt`
+  there compares the tool versions, base layers and instances with the release.
 
 ## Release 1.3
 
@@ -61,8 +107,9 @@ its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an es
   figures among them) and every own check, 46 min on the layout that the flow built from an empty
   `build/` in a clean clone at 8f8c275 (2 h 08 min to GDS). The figures were recorded by run
   `2026-12-26_signoff_record_1_3b` on the same layout, since sign-off takes `--release` and
-  `--record` only in runs of their own. Later commits change only documents, run records, the
-  picture and the name of the base-digest record in `flow/metal_eco.mk` (read only by `make eco`).
+  `--record` only in runs of their own. Commits up to 2fc3c6f change only documents, run records,
+  the picture and the name of the base-digest record in `flow/metal_eco.mk` (read only by
+  `make eco`); the commits after it make release 1.3.1.
 - What changes, in the RTL only, with the register map and the behaviour at the pins of 1.2
   (REV stays 0x02, since REV names the register map):
   - Ingress bank writes: each bank's data register collects a word's four bytes, and the word
@@ -116,9 +163,12 @@ its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an es
     through the clear of `egr_fp_core` 1.094 ns after the egress budget at the slow corner. A
     LINE_RST written in the one LCLK cycle of a frame in which `egr_fp` is high may cut that
     pulse short at the receiving device. No exception covers it; sign-off does not time it.
-  - The stricter antenna probe, outside sign-off, marks 10 gates at 5 places between 200.3 and
-    217.9 against 200: inside SRAMs `eb0`, `eb1` and `eb2` (209.3, 203.6, 217.9) and at the inputs
-    of a buffer and a hold delay cell (200.5, 200.3). Up to 220 may stand on that count.
+  - The stricter antenna probe, outside sign-off, marked 10 gates at 5 places between 200.3 and
+    217.9 against 200 in the release run: inside SRAMs `eb0`, `eb1` and `eb2` (209.3, 203.6, 217.9)
+    and at the inputs of a buffer and a hold delay cell (200.5, 200.3). A clean build of commit
+    2fc3c6f was reported with `u_core.eb2.u_macro/A_DIN[15]` at 221 on Metal3, above the 220
+    that may stand. The probe then judged no limit; it now fails above 220. Release 1.3.1 fixes
+    this with diodes at every SRAM input.
   - Hold at the pins against 1.2: ingress +0.225 ns (slow corner; +0.368 in 1.2) and egress
     +0.089 ns (fast corner; +0.169 in 1.2). The chip's worst hold is +0.022 ns (fast corner,
     `icm0`'s address into its SRAM). The card's budget is in `doc/integration.rst`.
@@ -244,7 +294,7 @@ its SRAM figure rests on sign-off's accounting (see Release 1.3), so it is an es
 | `make reset-sync-proof` | the k-induction proof (SymbiYosys) that a reset synchronizer's output flop never falls at a clock edge in functional mode, the reason for a false path in `constraints/colesberg_func.sdc` |
 | `make clear-arcs` | every path through an asynchronous clear with OpenSTA's clear and preset arcs timed (sign-off times none), in each mode, on the sign-off run's layout (`scripts/clear_arcs.sh`) |
 | `scripts/port_margins.sh` | worst margin of each port group in one mode, on a sign-off run's layout |
-| `scripts/antenna_strict.sh` | the stricter antenna count on the final GDS, a probe outside sign-off |
+| `scripts/antenna_strict.sh` | the stricter antenna count on the final GDS (a driver or diode counted only from the metal that joins it, the SRAMs' own metal included), outside sign-off; fails on a gate above 220 |
 | `make check-selftest` | every own check run on its bad inputs, after `make signoff` |
 | `make -f flow/flow.mk layout-picture` | `runs/layout.png` from the flow's final picture (ImageMagick) |
 
@@ -255,6 +305,7 @@ Each release is built from its release commit in a clean clone, with an empty `b
 
 | Release | Commit | Command | Configuration |
 |---|---|---|---|
+| 1.3.1 | 982021a | `make signoff JOBS=8` | `colesberg` |
 | 1.3 | 3d3d3f1 | `make signoff JOBS=8` | `colesberg` |
 | 1.2 | acd48fe | `make signoff JOBS=8` (1.1 rebuilt, then the metal-only change on it) | `colesberg` (1.1) and `colesberg_eco` (1.2) |
 | 1.1 | c1c1081 | `make signoff JOBS=8` | `colesberg` |
