@@ -186,4 +186,17 @@ Other checks of the run
 Own checks on bad inputs
 ------------------------
 
-BAD_INPUTS_RESULT
+``tests/checks/run_bad_inputs.sh build`` on the release build at commit 982021a:
+``BAD INPUTS PASS: all 64 cases fail as expected (2 not run, listed above)``, the four new cases
+among them::
+
+    ok    antenna_strict over_220: FAIL antenna_strict: 1 gates above a ratio of 220
+    ok    antenna_strict report_missing: FAIL antenna_strict: cannot read .../none.lyrdb: ...
+    ok    antenna_strict gds_missing: FAIL antenna_strict: missing input .../none.gds
+    ok    sram_diodes no_diode: FAIL sram_diodes: 2 SRAM pins without a diode beside them,
+          first u_core.eb0.u_macro/A_DIN[16]
+
+The two cases of the metal-only change's ECO check were not run, since this build holds no
+metal-only change. The ECO stage's antenna guard still has no case in the suite.
+
+Local CI (``.ci/run`` on a clean clone of commit 6dfbf00 with an empty ``HOME``) passed.
